@@ -1,0 +1,31 @@
+# Chinchilla-OPN partition: the specification's limits
+kind = "block"
+kit = "asap7"
+
+# planned 24,000 cells; ceiling at twice that
+cells = 48000
+
+[limits]
+# static IR: 2% per rail for the row, shared 1% partition and 1% top
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+# each SRAM macro draws 2 mW
+macro_mw.fakeram_256x64 = 2.0
+
+# CLOCKS
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.937
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
