@@ -1,0 +1,148 @@
+=================
+Integration notes
+=================
+
+A row of the operand network is a strip of about 1,112 x 92 um (plan
+estimate) between two PE rows. Its north edge faces the PE row whose results
+it takes, and its south edge faces the PE row that receives its operand
+pairs. The accelerator stacks eight such rows, each between two PE rows, and
+the mesh links of neighbouring rows cross the PE row between them.
+
+Placement
+=========
+
+* Row *r* (``row_id`` = *r*) is the *r*-th row from the north. Row 0 is the
+  northmost.
+* The row is placed with its west end, which holds the AXI4-Stream ports, the
+  register port, clocks, resets and scan, at the west end of the PE rows.
+* Partitions sit at a pitch of 134 um (124 um and a 10 um channel), starting
+  40 um from the west end. Each serves four PEs above and four below, so the
+  PEs are expected at a pitch of about 33.5 um. PE *p* (0 to 31, west to east)
+  injects on lane *p* and receives on eject lane *p*.
+* The south links of row *r* connect to the north links of row *r* + 1, lane
+  by lane: ``slink_out_*`` to ``nlink_in_*`` and ``nlink_in_credit`` back to
+  ``slink_out_credit``, and the same the other way.
+* Row 0's north links and row 7's south links face no row. Their inputs are
+  tied to flit 0, valid 0 and credit 0. No token is routed there, because a
+  destination row always lies inside the mesh.
+* The row has no pins on its east edge. Partition 7's east inputs are tied
+  inside the row.
+
+Edges and pin order
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layers
+   * - north
+     - per partition, west to east: inject ports 0 and 1, the north link lane, inject ports 2 and 3
+     - M3 and M5
+   * - south
+     - per partition, west to east: eject ports 0 and 1, the south link lane, eject ports 2 and 3
+     - M3 and M5
+   * - west
+     - AXI4-Stream in the northern part, then the register port, clocks, resets, ``row_id`` and scan, with ``clk`` at the middle
+     - M4
+   * - east
+     - none
+     -
+
+Bits of a bus run in ascending order from west to east. The south link pins
+of a partition stand at the same x as its north link pins, ``slink_out_*``
+under ``nlink_in_*`` and ``slink_in_*`` under ``nlink_out_*``, so the links
+between rows run straight across the PE row.
+
+The link wires across a PE row get the share of the period outside the row,
+45% in the base revision and 55% in the revision. The credit inputs
+(``nlink_out_credit``, ``slink_out_credit``) leave 55% outside in both. The PE
+ports leave 40% outside (inject inputs 48% in the revision), the AXI4-Stream
+ports 40%, and the register port 35% of 5 ns.
+
+Clocks and resets
+=================
+
+* ``clk`` is the 1.067 GHz LPDDR5X command clock. The row's tree runs from
+  its west clock pin to every register, and its port budgets count from the
+  mean clock arrival at the port registers, so the chip's tree balances the
+  row's clock pin with the row's own insertion delay.
+* ``reg_clk`` is 200 MHz and asynchronous to ``clk``. The register requester
+  runs on it.
+* In scan shift both clocks run at 100 MHz.
+* ``rst_n`` is the mesh-wide core reset, shared with the other rows and the
+  PEs, and connected raw. It is asserted asynchronously for at least four
+  ``clk`` cycles with the clock running. The row synchronizes it in the top and
+  in every partition.
+* ``reg_rst_n`` resets the register port front end alone. It is meant to be
+  shared with the register requester.
+
+After ``rst_n`` is released, the row needs a few cycles before ``inj_ready``
+rises, 16 cycles before its links return credits, and about 256 more before
+its matching units take tokens. Tokens offered earlier wait at their source.
+
+Strap
+=====
+
+``row_id`` is tied to the row's index, 0 to 7. It sets the row in routing and
+the row field of every context ID that the row issues, so two rows must never
+share a value. It must be stable before ``rst_n`` is released and change only
+in reset. The ID register reports it.
+
+Scan
+====
+
+===========  =====================================================================
+chains       hookup
+===========  =====================================================================
+0 to 7       ``scan_in[7:0]`` to ``scan_out[7:0]`` on ``clk``, each east through every partition and back
+8            ``scan_in[8]`` to ``scan_out[8]``, the ``reg_clk`` flops alone
+===========  =====================================================================
+
+``scan_en`` and ``test_mode`` are 1 in shift and 0 in functional mode. With
+``test_mode`` set, the reset synchronizers pass ``rst_n`` and ``reg_rst_n``
+straight through, so the tester controls reset. Every clock gate is open
+while ``scan_en`` is 1. The scan ports have 40% of 10 ns outside. Chain
+lengths follow from synthesis.
+
+Register port
+=============
+
+The register port is a four-phase request and acknowledge on ``reg_clk``,
+with a 10-bit word address and 32-bit data. Its registers are listed in
+``interface.rst``. The ID register (address 0) answers at once, even while the
+core is in reset, and reads 0x0C4E in its upper half.
+
+Software brings a row up as follows:
+
+#. Wait until ID bit 0 (core in reset) reads 0.
+#. Write CLASS_MASK and QUOTA so that, over the eight rows, the quotas of
+   every class add up to at most two. The reset values suit one row alone.
+#. Write SPLIT, equal in every row, with the mesh idle.
+#. Write LIMIT if fewer than 32 live contexts are wanted.
+
+Contexts are then allocated by reading ALLOC and freed by writing FREE, once
+all their operands have left the stores.
+
+Power
+=====
+
+Supply pins are on M7, with straps on M6 and M7 over the whole strip. The
+row's static IR drop stays within 1% of the supply from its M7 pins, and the
+chip grid must deliver the supply to those pins within the other 1%. The 32
+SRAMs draw 2 mW each.
+
+Revision
+========
+
+The revision for the chip's second floorplan changes only the following:
+
+* Mesh link input and output budgets rise from 45% to 55% of the period.
+* PE inject input budgets rise from 40% to 48%.
+* The AXI4-Stream ports move from the west edge to the north edge, within the
+  first 40 um from the west end (on M3 and M5).
+
+The outline, the partition pins, the power pins, the clock pin and the
+register port, reset, strap and scan pins stay where they are. Function and
+registers are unchanged.
