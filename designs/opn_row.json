@@ -1,0 +1,100 @@
+{
+  "top": "opn_row",
+  "files": [
+    "rtl/opn_pkg.sv",
+    "rtl/opn_axis_in.sv",
+    "rtl/opn_axis_out.sv",
+    "rtl/opn_bank_pair.sv",
+    "rtl/opn_cfg_stage.sv",
+    "rtl/opn_clock_gate.sv",
+    "rtl/opn_ctx_alloc.sv",
+    "rtl/opn_eject.sv",
+    "rtl/opn_eject_fifo.sv",
+    "rtl/opn_inject_fifo.sv",
+    "rtl/opn_input_buffer.sv",
+    "rtl/opn_match.sv",
+    "rtl/opn_match_pipe.sv",
+    "rtl/opn_match_queue.sv",
+    "rtl/opn_part.sv",
+    "rtl/opn_reg_core.sv",
+    "rtl/opn_reg_front.sv",
+    "rtl/opn_reset_sync.sv",
+    "rtl/opn_router.sv",
+    "rtl/opn_router_credit.sv",
+    "rtl/opn_router_output.sv",
+    "rtl/opn_router_route.sv",
+    "rtl/opn_row.sv",
+    "rtl/opn_rr_arbiter.sv",
+    "rtl/opn_sram.sv",
+    "rtl/opn_stat_stage.sv",
+    "rtl/opn_sync2.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.937,
+      "target_ns": 0.937
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "opn_row_tb",
+    "files": [
+      "tb/opn_ref_pkg.sv",
+      "tb/opn_row_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=stress +seed=2",
+      "+test=latency +seed=3",
+      "+test=rows +seed=4",
+      "+test=credits +seed=5",
+      "+test=split +seed=6",
+      "+test=errors +seed=7",
+      "+test=core_reset +seed=8",
+      "+test=reg_reset +seed=9"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/opn_ref_pkg.sv",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/layout.mk",
+    "sdc": [
+      "constraints/opn_row.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "PIFLOW - projeto, simulacao e implementacao de um prototipo dataflow em FPGA (Silva Junior, 2016)"
+    ]
+  }
+}
