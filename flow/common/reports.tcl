@@ -1,0 +1,49 @@
+# STAGE REPORTS
+
+proc stage_reports {stage} {
+  set file $::reports_dir/$stage.rpt
+  tee -file $file {report_design_area}
+  tee -file $file -append {report_worst_slack -max -digits 1}
+  tee -file $file -append {report_tns -digits 1}
+  tee -file $file -append {report_worst_slack -min -digits 1}
+  tee -file $file -append {report_checks -path_delay max -format end -group_path_count 3}
+  tee -file $file -append {report_vt_share}
+  tee -file $file -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  tee -file $file -append -quiet {report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout}}
+  tee -file $file -append -quiet {report_checks -path_delay min -group_path_count 2}
+}
+
+proc report_vt_share {} {
+  set counts [dict create]
+  set total 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> vt]} {
+      dict incr counts $vt
+      incr total
+    }
+  }
+  dict for {vt count} $counts {
+    puts [format "cells %-3s %6d  %5.1f%%" $vt $count [expr {100.0 * $count / $total}]]
+  }
+}
+
+# CONSTRAINT GATE
+# An unconstrained endpoint, an unclocked register or an untimed port
+# stops the flow before the stage is saved; CONSTRAINT_GATE=0 only reports.
+proc constraint_gate {stage} {
+  tee -variable findings {check_setup -verbose}
+  write_file_text $::reports_dir/${stage}_constraints.rpt $findings
+  if {[string match "*Warning*" $findings] && $::env(CONSTRAINT_GATE) ne "0"} {
+    error "$stage: constraints are incomplete, see ${stage}_constraints.rpt"
+  }
+}
+
+proc write_file_text {path text} {
+  set channel [open $path w]
+  puts -nonewline $channel $text
+  close $channel
+}

@@ -1,0 +1,65 @@
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/opn_row/setup.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/common/reports.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+set place_density 0.55
+
+# FIRST PLACEMENT
+global_placement -density $place_density -skip_io
+
+# SCAN STITCH
+# Chains 0 to 7 come back from the partitions at partition 0's west scan
+# outputs and end in the top's clk flops; chain 8 holds the reg_clk flops.
+set block [ord::get_db_block]
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    lappend partitions $inst
+  }
+}
+set westmost [lindex [lsort -command {apply {{a b} {expr {[lindex [$a getOrigin] 0] - [lindex [$b getOrigin] 0]}}}} $partitions] 0]
+
+set by_clock [dict create]
+foreach flop [scan_flops] {
+  dict lappend by_clock [clock_root $flop] $flop
+}
+if {[lsort [dict keys $by_clock]] ne {clk reg_clk}} {
+  error "scan: flops on clocks {[dict keys $by_clock]}, expected clk and reg_clk"
+}
+
+set segments {}
+for {set k 0} {$k < 8} {incr k} {
+  set returning [[$westmost findITerm "scan_west_out\[$k\]"] getNet]
+  lappend segments [list $returning [port_net "scan_out\[$k\]"] west]
+}
+set chains [stitch_by_location [dict get $by_clock clk] $segments scan_en]
+lappend chains {*}[stitch_by_location [dict get $by_clock reg_clk] \
+  [list [list [port_net "scan_in\[8\]"] [port_net "scan_out\[8\]"] west]] scan_en]
+set chain_report [open $reports_dir/scan_chains.rpt w]
+foreach chain $chains {
+  puts $chain_report [join $chain " "]
+}
+close $chain_report
+
+# TIMED PLACEMENT
+global_placement -timing_driven -density $place_density
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# Scan and repair cells join the supply rules that the grid stage stored.
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+stage_reports 3_place
+tee -file $reports_dir/3_place_route.rpt [list global_route -allow_congestion -verbose -congestion_report_file $reports_dir/3_place_congestion.rpt]
+
+constraint_gate 3_place
+save_stage 3_place
