@@ -1,0 +1,4 @@
+# PLACE AND ROUTE
+# The layout flow in flow/ runs its Tcl stages through these.
+PNR       ?= laypnr
+PNR_FLAGS ?= -exit
