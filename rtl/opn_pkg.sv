@@ -2,7 +2,7 @@
 package opn_pkg;
 
   // SIZING
-  localparam int DEPTH = 4;                 // input buffer, inject FIFO and match queue depth (3 to 6)
+  localparam int DEPTH = 6;                 // input buffer, inject FIFO and match queue depth (3 to 6)
   localparam int CNT_W = $clog2(DEPTH + 1); // credit counter width
   localparam int CREDIT_START = 16;         // cycles from reset release to the first returned credit
 
