@@ -1,0 +1,2060 @@
+`timescale 1ns/1ps
+
+module opn_row_tb;
+  import opn_pkg::*;
+  import opn_ref_pkg::*;
+
+  localparam logic [2:0] ROW = 3'd3;
+  localparam int SRC_AXIS = 48;
+  localparam int DST_HOST = 48;
+  localparam int MAX_CYCLES = 20000;
+
+  // Loop bounds are variables so that the simulator keeps the loops instead of unrolling them.
+  int pe_count = 32;
+  int lane_count = 8;
+  int side_count = 2;
+
+  // RUN SELECTION
+  string test_name;
+  int    seed;
+  real   period_ns;
+  int    errors;
+  int    checks;
+
+  opn_random rng;
+
+  // CLOCKS AND RESETS
+  logic clk;
+  logic reg_clk;
+  logic rst_n;
+  logic reg_rst_n;
+
+  longint cyc;            // clk edges since time zero
+  int     since_rst;      // clk edges since rst_n was released
+  int     rst_low;        // clk edges seen with rst_n low, in a row
+  int     reg_since_rst;  // reg_clk edges since reg_rst_n was released
+
+  initial begin
+    real half_high;
+    real half_low;
+    period_ns = 0.937;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    half_high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    half_low = period_ns - half_high;
+    clk = 0;
+    #0.1;
+    forever begin
+      clk = 1;
+      #(half_high);
+      clk = 0;
+      #(half_low);
+    end
+  end
+
+  // 5 ns register clock, started off a clk multiple so the phase keeps drifting
+  initial begin
+    reg_clk = 0;
+    #1.713;
+    forever begin
+      reg_clk = 1;
+      #2.5;
+      reg_clk = 0;
+      #2.5;
+    end
+  end
+
+  always @(posedge clk) begin
+    cyc <= cyc + 1;
+    if (!rst_n) begin
+      since_rst <= 0;
+      rst_low <= rst_low + 1;
+    end else begin
+      since_rst <= since_rst + 1;
+      rst_low <= 0;
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n)
+      reg_since_rst <= 0;
+    else
+      reg_since_rst <= reg_since_rst + 1;
+  end
+
+  // DUT
+  logic [2:0]          row_id;
+  logic [8:0]          scan_out;
+  logic [32*64-1:0]    inj_data;
+  logic [31:0]         inj_valid;
+  logic [31:0]         inj_ready;
+  logic [32*96-1:0]    ej_data;
+  logic [31:0]         ej_valid;
+  logic [31:0]         ej_ready;
+  logic [8*64-1:0]     lin_flit[2];
+  logic [7:0]          lin_valid[2];
+  logic [7:0]          lin_credit[2];
+  logic [8*64-1:0]     lout_flit[2];
+  logic [7:0]          lout_valid[2];
+  logic [7:0]          lout_credit[2];
+  logic [127:0]        s_axis_tdata;
+  logic [15:0]         s_axis_tkeep;
+  logic                s_axis_tlast;
+  logic                s_axis_tvalid;
+  logic                s_axis_tready;
+  logic [127:0]        m_axis_tdata;
+  logic [15:0]         m_axis_tkeep;
+  logic                m_axis_tlast;
+  logic                m_axis_tvalid;
+  logic                m_axis_tready;
+  logic                reg_req;
+  logic                reg_we;
+  logic [9:0]          reg_addr;
+  logic [31:0]         reg_wdata;
+  logic [31:0]         reg_rdata;
+  logic                reg_ack;
+
+  assign row_id = ROW;
+
+  // BENCH DRIVE
+  // Inputs change a little after the clock edge; gated clocks in the row then never see a new value early.
+  localparam real DRIVE_DELAY = 0.05;
+
+  logic [32*64-1:0] inj_data_d;
+  logic [31:0]      inj_valid_d;
+  logic [31:0]      ej_ready_d;
+  logic [8*64-1:0]  lin_flit_d[2];
+  logic [7:0]       lin_valid_d[2];
+  logic [7:0]       lout_credit_d[2];
+  logic [127:0]     s_axis_tdata_d;
+  logic [15:0]      s_axis_tkeep_d;
+  logic             s_axis_tlast_d;
+  logic             s_axis_tvalid_d;
+  logic             m_axis_tready_d;
+
+  always @(posedge clk) begin
+    #(DRIVE_DELAY);
+    inj_data = inj_data_d;
+    inj_valid = inj_valid_d;
+    ej_ready = ej_ready_d;
+    for (int d = 0; d < side_count; d++) begin
+      lin_flit[d] = lin_flit_d[d];
+      lin_valid[d] = lin_valid_d[d];
+      lout_credit[d] = lout_credit_d[d];
+    end
+    s_axis_tdata = s_axis_tdata_d;
+    s_axis_tkeep = s_axis_tkeep_d;
+    s_axis_tlast = s_axis_tlast_d;
+    s_axis_tvalid = s_axis_tvalid_d;
+    m_axis_tready = m_axis_tready_d;
+  end
+
+  opn_row dut (
+    .clk              (clk),
+    .reg_clk          (reg_clk),
+    .rst_n            (rst_n),
+    .reg_rst_n        (reg_rst_n),
+    .row_id           (row_id),
+    .scan_en          (1'b0),
+    .test_mode        (1'b0),
+    .scan_in          (9'd0),
+    .scan_out         (scan_out),
+    .inj_data         (inj_data),
+    .inj_valid        (inj_valid),
+    .inj_ready        (inj_ready),
+    .ej_data          (ej_data),
+    .ej_valid         (ej_valid),
+    .ej_ready         (ej_ready),
+    .nlink_in_flit    (lin_flit[0]),
+    .nlink_in_valid   (lin_valid[0]),
+    .nlink_in_credit  (lin_credit[0]),
+    .nlink_out_flit   (lout_flit[0]),
+    .nlink_out_valid  (lout_valid[0]),
+    .nlink_out_credit (lout_credit[0]),
+    .slink_in_flit    (lin_flit[1]),
+    .slink_in_valid   (lin_valid[1]),
+    .slink_in_credit  (lin_credit[1]),
+    .slink_out_flit   (lout_flit[1]),
+    .slink_out_valid  (lout_valid[1]),
+    .slink_out_credit (lout_credit[1]),
+    .s_axis_tdata     (s_axis_tdata),
+    .s_axis_tkeep     (s_axis_tkeep),
+    .s_axis_tlast     (s_axis_tlast),
+    .s_axis_tvalid    (s_axis_tvalid),
+    .s_axis_tready    (s_axis_tready),
+    .m_axis_tdata     (m_axis_tdata),
+    .m_axis_tkeep     (m_axis_tkeep),
+    .m_axis_tlast     (m_axis_tlast),
+    .m_axis_tvalid    (m_axis_tvalid),
+    .m_axis_tready    (m_axis_tready),
+    .reg_req          (reg_req),
+    .reg_we           (reg_we),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_rdata        (reg_rdata),
+    .reg_ack          (reg_ack)
+  );
+
+  // FAILURES
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL t=%0t cycle=%0d: %s", $time, cyc, message);
+    if (errors >= 25) begin
+      $display("BENCH FAIL: too many failures, run stopped");
+      $error("opn_row_tb failed");
+      $finish;
+    end
+  endfunction
+
+  function automatic void check(bit ok, string message);
+    checks++;
+    if (!ok)
+      fail(message);
+  endfunction
+
+  always @(posedge clk) begin
+    if (cyc > MAX_CYCLES) begin
+      fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, MAX_CYCLES));
+      $error("opn_row_tb watchdog");
+      $finish;
+    end
+  end
+
+  // MODELS
+  opn_match_model match_model[8];
+  opn_reg_model   regs;
+
+  // SOURCES
+  // Source ids: 0..31 inject ports, 32..39 north link lanes, 40..47 south link lanes, 48 AXI4-Stream.
+  typedef struct {
+    logic [127:0] data;
+    logic [15:0]  keep;
+    logic         last;
+  } beat_t;
+
+  flit_t  inj_queue[32][$];
+  int     inj_idle_pct[32];
+  flit_t  link_queue[2][8][$];
+  int     link_credits[2][8];     // bench as sender: credits held
+  int     link_idle_pct[2][8];
+  int     link_sent[2][8];
+  int     start_credits[2][8];    // start credits seen since reset
+  beat_t  axis_queue[$];
+  flit_t  axis_half[$];           // a token waiting for its beat partner
+  int     axis_idle_pct;
+  int     serial[64];
+  longint accept_cycle[logic [31:0]];
+
+  // SINKS
+  typedef struct {
+    word_t w;
+    word_t mask;
+    bit    reserved;              // frees a workload set reservation
+  } expect_t;
+
+  expect_t ej_expect[32][$];
+  int      ej_ready_pct[32];
+  int      ej_seq[32];
+  longint  ej_last_cycle[32];
+  int      ej_last_latency[32];
+  word_t   ej_last_word[32];
+  flit_t   link_expect[2][8][$];
+  int      link_init_credits[2][8];
+  int      link_slow_pct[2][8];   // chance of holding a credit back a cycle
+  longint  link_given[2][8];
+  longint  link_received[2][8];
+  int      link_owed[2][8];
+  longint  link_due[2][8][$];
+  flit_t   host_expect[$];
+  int      m_ready_pct;
+  int      host_tokens;
+  int      host_beats;
+  int      host_single_beats;
+  int      host_open_beats;       // beats with tlast low
+  bit      host_last_tlast;
+  int      words_by_kind[4];
+  int      first_link_flit;       // cycles from reset to the first flit out on a link
+  int      last_serial[int];
+
+  // workload bookkeeping
+  int      reserve[int];
+  bit      open_key[longint];
+  int      measure_link_lane;
+  int      measure_match_port;
+  longint  measure_from;
+  longint  measure_to;
+  int      measure_link_flits;
+  int      measure_match_tokens;
+  bit      generate_on;
+
+  // RESET OF THE BENCH SIDE
+  // The PEs and the neighbour rows share rst_n with the row, so every queue and expectation goes.
+  task automatic flush_core_side();
+    for (int i = 0; i < pe_count; i++) begin
+      inj_queue[i].delete();
+      ej_expect[i].delete();
+      ej_seq[i] = 0;
+    end
+    for (int d = 0; d < side_count; d++)
+      for (int l = 0; l < lane_count; l++) begin
+        link_queue[d][l].delete();
+        link_expect[d][l].delete();
+        link_due[d][l].delete();
+        link_credits[d][l] = 0;
+        link_owed[d][l] = 0;
+        link_given[d][l] = 0;
+        link_received[d][l] = 0;
+      end
+    axis_queue.delete();
+    axis_half.delete();
+    host_expect.delete();
+    accept_cycle.delete();
+    last_serial.delete();
+    reserve.delete();
+    open_key.delete();
+    first_link_flit = -1;
+    for (int p = 0; p < 8; p++)
+      match_model[p].clear();
+    regs.reset_core();
+  endtask
+
+  function automatic void set_defaults();
+    for (int i = 0; i < pe_count; i++) begin
+      inj_idle_pct[i] = 0;
+      ej_ready_pct[i] = 100;
+    end
+    for (int d = 0; d < side_count; d++)
+      for (int l = 0; l < lane_count; l++) begin
+        link_idle_pct[d][l] = 0;
+        link_init_credits[d][l] = DEPTH;
+        link_slow_pct[d][l] = 0;
+      end
+    axis_idle_pct = 0;
+    m_ready_pct = 100;
+  endfunction
+
+  // INJECT PORTS
+  always @(posedge clk) begin
+    for (int i = 0; i < pe_count; i++) begin
+      if (rst_low >= 3)
+        check(!inj_ready[i], $sformatf("inject port %0d ready during reset", i));
+      if (rst_n && since_rst <= 1)
+        check(!inj_ready[i], $sformatf("inject port %0d ready %0d cycles after the release", i, since_rst));
+      if (!rst_n) begin
+        inj_valid_d[i] <= 1'b0;
+      end else begin
+        if (inj_valid[i] && inj_ready[i]) begin
+          accept_cycle[inj_data[i*64+32 +: 32]] = cyc;
+          if (inj_queue[i].size() > 0)
+            void'(inj_queue[i].pop_front());
+          if (i == measure_match_port && cyc >= measure_from && cyc < measure_to)
+            measure_match_tokens++;
+        end
+        if (!(inj_valid[i] && !inj_ready[i])) begin
+          if (inj_queue[i].size() > 0 && !rng.chance(inj_idle_pct[i])) begin
+            inj_valid_d[i] <= 1'b1;
+            inj_data_d[i*64 +: 64] <= inj_queue[i][0];
+          end else begin
+            inj_valid_d[i] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // LINK SENDERS (neighbour rows)
+  always @(posedge clk) begin
+    for (int d = 0; d < side_count; d++)
+      for (int l = 0; l < lane_count; l++) begin
+        if (rst_low >= 3)
+          check(!lin_credit[d][l], $sformatf("%s link %0d returns a credit during reset", d ? "south" : "north", l));
+        if (!rst_n) begin
+          lin_valid_d[d][l] <= 1'b0;
+          link_credits[d][l] = 0;
+          start_credits[d][l] = 0;
+        end else begin
+          if (start_credits[d][l] > 0 && start_credits[d][l] < DEPTH) begin
+            check(lin_credit[d][l], $sformatf("%s link %0d start credits not in consecutive cycles",
+                                              d ? "south" : "north", l));
+            start_credits[d][l]++;
+          end else if (start_credits[d][l] == 0 && lin_credit[d][l]) begin
+            start_credits[d][l] = 1;
+          end
+          if (lin_credit[d][l]) begin
+            check(since_rst > CREDIT_START, $sformatf("%s link %0d credit %0d cycles after reset, before the start",
+                                                      d ? "south" : "north", l, since_rst));
+            link_credits[d][l]++;
+            check(link_credits[d][l] <= DEPTH, $sformatf("%s link %0d returned more than %0d credits",
+                                                         d ? "south" : "north", l, DEPTH));
+          end
+          if (link_queue[d][l].size() > 0 && link_credits[d][l] > 0 && !rng.chance(link_idle_pct[d][l])) begin
+            flit_t flit;
+            flit = link_queue[d][l].pop_front();
+            lin_valid_d[d][l] <= 1'b1;
+            lin_flit_d[d][l*64 +: 64] <= flit;
+            link_credits[d][l]--;
+            link_sent[d][l]++;
+            accept_cycle[tok_data(flit)] = cyc + 1;
+          end else begin
+            lin_valid_d[d][l] <= 1'b0;
+          end
+        end
+      end
+  end
+
+  // AXI4-STREAM IN
+  task automatic axis_push_token(flit_t token);
+    axis_half.push_back(token);
+    if (axis_half.size() == 2) begin
+      beat_t beat;
+      beat.data = {axis_half[1], axis_half[0]};
+      beat.keep = 16'hFFFF;
+      beat.last = rng.chance(30);
+      axis_queue.push_back(beat);
+      axis_half.delete();
+    end
+  endtask
+
+  task automatic axis_flush_half();
+    if (axis_half.size() == 1) begin
+      beat_t beat;
+      beat.data = {64'd0, axis_half[0]};
+      beat.keep = 16'h00FF;
+      beat.last = 1'b1;
+      axis_queue.push_back(beat);
+      axis_half.delete();
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (rst_low >= 3)
+      check(!s_axis_tready, "s_axis_tready during reset");
+    if (!rst_n) begin
+      s_axis_tvalid_d <= 1'b0;
+    end else begin
+      if (s_axis_tvalid && s_axis_tready) begin
+        if (s_axis_tkeep[7:0] == 8'hFF)
+          accept_cycle[s_axis_tdata[63:32]] = cyc;
+        if (s_axis_tkeep[15:8] == 8'hFF)
+          accept_cycle[s_axis_tdata[127:96]] = cyc;
+        if (axis_queue.size() > 0)
+          void'(axis_queue.pop_front());
+      end
+      if (!(s_axis_tvalid && !s_axis_tready)) begin
+        if (axis_queue.size() > 0 && !rng.chance(axis_idle_pct)) begin
+          s_axis_tvalid_d <= 1'b1;
+          s_axis_tdata_d <= axis_queue[0].data;
+          s_axis_tkeep_d <= axis_queue[0].keep;
+          s_axis_tlast_d <= axis_queue[0].last;
+        end else begin
+          s_axis_tvalid_d <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // SOURCE ROUTING
+  function automatic flit_t new_token(int src, bit host, logic [7:0] ctx, logic [9:0] instr, bit side, bit match,
+                                      logic [2:0] row, logic [2:0] col, logic [1:0] pe);
+    logic [31:0] data;
+    data = {src[7:0], serial[src][23:0]};
+    serial[src]++;
+    return make_token(data, rng.next() % 8, host, ctx, instr, side, match, row, col, pe);
+  endfunction
+
+  task automatic send(int src, flit_t token);
+    if (src < 32)
+      inj_queue[src].push_back(token);
+    else if (src < 40)
+      link_queue[0][src-32].push_back(token);
+    else if (src < 48)
+      link_queue[1][src-40].push_back(token);
+    else
+      axis_push_token(token);
+  endtask
+
+  function automatic int source_backlog(int src);
+    if (src < 32)
+      return inj_queue[src].size();
+    if (src < 40)
+      return link_queue[0][src-32].size();
+    if (src < 48)
+      return link_queue[1][src-40].size();
+    return 2 * axis_queue.size() + axis_half.size();
+  endfunction
+
+  // Tokens for the row itself or for a neighbour row; the matching unit's words are the caller's.
+  function automatic void expect_passing(flit_t token);
+    int exit_port;
+    exit_port = token_exit(token, ROW);
+    if (exit_port == 24)
+      host_expect.push_back(token);
+    else if (exit_port >= 16)
+      link_expect[1][exit_port-16].push_back(token);
+    else if (exit_port >= 8)
+      link_expect[0][exit_port-8].push_back(token);
+  endfunction
+
+  function automatic void expect_word(int port, word_t w, bit any_side, bit reserved);
+    expect_t e;
+    e.w = w;
+    e.mask = '1;
+    e.mask[E_SEQ_HI:E_SEQ_LO] = '0;
+    if (any_side)
+      e.mask[E_SIDE] = 1'b0;
+    e.reserved = reserved;
+    ej_expect[port].push_back(e);
+  endfunction
+
+  // Directed traffic: the token is fed to the partition's model in the order sent, which holds when one
+  // source feeds the partition or the bench waits for the row to go idle between sources.
+  task automatic send_modelled(int src, flit_t token);
+    int exit_port;
+    word_t w;
+    exit_port = token_exit(token, ROW);
+    if (exit_port < 8) begin
+      if (match_model[exit_port].accept(token, w))
+        expect_word(exit_port * 4 + int'(tok_pe(token)), w, 0, 0);
+    end else begin
+      expect_passing(token);
+    end
+    send(src, token);
+  endtask
+
+  // ORDER FROM ONE SOURCE
+  // Tokens of one source to one exit keep their order; the data field carries source and serial.
+  function automatic void check_order(int dest, logic [31:0] data, string where);
+    int key;
+    int number;
+    key = dest * 256 + int'(data[31:24]);
+    number = int'(data[23:0]);
+    if (last_serial.exists(key))
+      check(number > last_serial[key], $sformatf("%s: token %08h from source %0d overtook serial %0d", where, data,
+                                                  data[31:24], last_serial[key]));
+    last_serial[key] = number;
+  endfunction
+
+  // EJECT PORTS
+  function automatic void release_reservation(int port, word_t w);
+    flit_t probe;
+    int key;
+    probe = make_token('0, '0, 0, w[E_CTX_HI:E_CTX_LO], w[E_INSTR_HI:E_INSTR_LO], 0, 1, ROW, port / 4, port % 4);
+    key = (port / 4) * 1024 + store_index(probe, regs.split);
+    if (reserve.exists(key))
+      reserve[key]--;
+    open_key.delete({32'(port), 16'(w[E_CTX_HI:E_CTX_LO]), 16'(w[E_INSTR_HI:E_INSTR_LO])});
+  endfunction
+
+  task automatic eject_seen(int port, word_t w);
+    int found;
+    logic [31:0] arriving;
+    check(int'(w[E_SEQ_HI:E_SEQ_LO]) == ej_seq[port] % 32,
+          $sformatf("eject %0d: seq %0d, expected %0d (%s)", port, w[E_SEQ_HI:E_SEQ_LO], ej_seq[port] % 32,
+                    word_text(w)));
+    ej_seq[port]++;
+    found = -1;
+    for (int k = 0; k < ej_expect[port].size() && found < 0; k++)
+      if ((w & ej_expect[port][k].mask) == (ej_expect[port][k].w & ej_expect[port][k].mask))
+        found = k;
+    if (found < 0) begin
+      string text;
+      text = $sformatf("eject %0d: unexpected word %s; %0d expected", port, word_text(w), ej_expect[port].size());
+      if (ej_expect[port].size() > 0)
+        text = {text, ", first ", word_text(ej_expect[port][0].w)};
+      fail(text);
+      return;
+    end
+    checks++;
+    if (ej_expect[port][found].reserved)
+      release_reservation(port, w);
+    ej_expect[port].delete(found);
+    words_by_kind[w[E_KIND_HI:E_KIND_LO]]++;
+    arriving = (w[E_KIND_HI:E_KIND_LO] == KIND_CLASH || w[E_SIDE]) ? w[E_RDATA_HI:E_RDATA_LO]
+                                                                    : w[E_LDATA_HI:E_LDATA_LO];
+    check_order(port, arriving, $sformatf("eject %0d", port));
+    if (accept_cycle.exists(arriving))
+      ej_last_latency[port] = int'(cyc - accept_cycle[arriving]);
+    ej_last_cycle[port] = cyc;
+    ej_last_word[port] = w;
+  endtask
+
+  logic [31:0] ej_valid_held;
+  word_t       ej_word_held[32];
+
+  always @(posedge clk) begin
+    for (int i = 0; i < pe_count; i++) begin
+      word_t w;
+      w = ej_data[i*96 +: 96];
+      if (rst_low >= 3)
+        check(!ej_valid[i], $sformatf("eject %0d valid during reset", i));
+      if (rst_n && since_rst > 2) begin
+        if (ej_valid_held[i])
+          check(ej_valid[i] && w == ej_word_held[i], $sformatf("eject %0d dropped or changed a word before ready", i));
+        if (ej_valid[i] && ej_ready[i]) begin
+          check(since_rst > 256, $sformatf("eject %0d word %0d cycles after reset, before the store clear", i,
+                                           since_rst));
+          eject_seen(i, w);
+        end
+        ej_valid_held[i] <= ej_valid[i] && !ej_ready[i];
+        ej_word_held[i] <= w;
+      end else begin
+        ej_valid_held[i] <= 1'b0;
+      end
+      ej_ready_d[i] <= (ej_ready_pct[i] >= 100) ? 1'b1 : rng.chance(ej_ready_pct[i]);
+    end
+  end
+
+  // LINK RECEIVERS (neighbour rows)
+  // A neighbour writes the flit at the end of the cycle, dequeues it in the next and its credit
+  // register drives the pin in the cycle after that; credits that come due leave one per cycle.
+  task automatic link_seen(int d, int l, flit_t flit);
+    int found;
+    string where;
+    where = $sformatf("%s link out %0d", d ? "south" : "north", l);
+    found = -1;
+    for (int k = 0; k < link_expect[d][l].size() && found < 0; k++)
+      if (link_expect[d][l][k] == flit)
+        found = k;
+    if (found < 0) begin
+      fail($sformatf("%s: unexpected flit %016h (exit %0d)", where, flit, token_exit(flit, ROW)));
+      return;
+    end
+    checks++;
+    link_expect[d][l].delete(found);
+    check_order(49 + d * 8 + l, tok_data(flit), where);
+  endtask
+
+  always @(posedge clk) begin
+    for (int d = 0; d < side_count; d++)
+      for (int l = 0; l < lane_count; l++) begin
+        if (rst_low >= 3)
+          check(!lout_valid[d][l], $sformatf("%s link out %0d valid during reset", d ? "south" : "north", l));
+        if (!rst_n) begin
+          lout_credit_d[d][l] <= 1'b0;
+          link_owed[d][l] = 0;
+          link_due[d][l].delete();
+        end else begin
+          if (lout_valid[d][l] && since_rst > 2) begin
+            link_received[d][l]++;
+            if (first_link_flit < 0)
+              first_link_flit = since_rst;
+            check(link_received[d][l] <= link_given[d][l],
+                  $sformatf("%s link out %0d sent without a credit", d ? "south" : "north", l));
+            link_seen(d, l, lout_flit[d][l*64 +: 64]);
+            link_due[d][l].push_back(cyc + 1);
+            if (d == 0 && l == measure_link_lane && cyc >= measure_from && cyc < measure_to)
+              measure_link_flits++;
+          end
+          if (since_rst == CREDIT_START)
+            link_owed[d][l] += link_init_credits[d][l];
+          while (link_due[d][l].size() > 0 && link_due[d][l][0] <= cyc && !rng.chance(link_slow_pct[d][l])) begin
+            void'(link_due[d][l].pop_front());
+            link_owed[d][l]++;
+          end
+          if (link_owed[d][l] > 0) begin
+            lout_credit_d[d][l] <= 1'b1;
+            link_owed[d][l]--;
+            link_given[d][l]++;
+          end else begin
+            lout_credit_d[d][l] <= 1'b0;
+          end
+        end
+      end
+  end
+
+  // AXI4-STREAM OUT
+  logic  m_held;
+  beat_t m_held_beat;
+  bit    m_last_seen;
+
+  task automatic host_seen(flit_t token, string where);
+    int found;
+    found = -1;
+    foreach (host_expect[k])
+      if (found < 0 && host_expect[k] == token)
+        found = k;
+    if (found < 0) begin
+      fail($sformatf("%s: unexpected host token %016h", where, token));
+      return;
+    end
+    checks++;
+    host_expect.delete(found);
+    host_tokens++;
+    check_order(DST_HOST, tok_data(token), where);
+  endtask
+
+  always @(posedge clk) begin
+    if (rst_low >= 3)
+      check(!m_axis_tvalid, "m_axis_tvalid during reset");
+    if (rst_n && since_rst > 2) begin
+      if (m_held)
+        check(m_axis_tvalid && m_axis_tdata == m_held_beat.data && m_axis_tkeep == m_held_beat.keep &&
+              m_axis_tlast == m_held_beat.last, "m_axis beat dropped or changed before tready");
+      if (m_axis_tvalid && m_axis_tready) begin
+        host_beats++;
+        check(m_axis_tkeep[7:0] == 8'hFF, $sformatf("m_axis beat with lane 0 keep %02h", m_axis_tkeep[7:0]));
+        check(m_axis_tkeep[15:8] == 8'hFF || m_axis_tkeep[15:8] == 8'h00,
+              $sformatf("m_axis beat with lane 1 keep %02h", m_axis_tkeep[15:8]));
+        host_seen(m_axis_tdata[63:0], "m_axis lane 0");
+        if (m_axis_tkeep[15:8] == 8'hFF)
+          host_seen(m_axis_tdata[127:64], "m_axis lane 1");
+        else begin
+          host_single_beats++;
+          check(m_axis_tdata[127:64] == 0, "m_axis lane 1 data not zero with its tkeep clear");
+        end
+        host_last_tlast = m_axis_tlast;
+        if (!m_axis_tlast)
+          host_open_beats++;
+      end
+      m_held <= m_axis_tvalid && !m_axis_tready;
+      m_held_beat.data <= m_axis_tdata;
+      m_held_beat.keep <= m_axis_tkeep;
+      m_held_beat.last <= m_axis_tlast;
+    end else begin
+      m_held <= 1'b0;
+    end
+    m_axis_tready_d <= (m_ready_pct >= 100) ? 1'b1 : rng.chance(m_ready_pct);
+  end
+
+  // REGISTER PORT
+  bit reg_ack_before;
+  int reg_rst_low;
+  logic [31:0] rdata_before;
+  realtime ack_rise_time;
+
+  always @(posedge reg_clk) begin
+    if (reg_rst_n && reg_since_rst > 2) begin
+      if (reg_ack && !reg_ack_before)
+        check(reg_req, "reg_ack rose with no request");
+      if (!reg_ack && reg_ack_before)
+        check(!reg_req, "reg_ack fell while the request was held");
+      if (reg_ack && reg_ack_before)
+        check(reg_rdata == rdata_before, "reg_rdata changed while reg_ack was high");
+    end
+    if (reg_rst_low >= 3)
+      check(!reg_ack && reg_rdata == 0, "register port answering during its reset");
+    reg_rst_low <= reg_rst_n ? 0 : reg_rst_low + 1;
+    rdata_before <= reg_rdata;
+    if (reg_ack && !reg_ack_before)
+      ack_rise_time = $realtime;
+    reg_ack_before <= reg_ack;
+  end
+
+  // One access, four phases. Returns done = 0 when reg_rst_n ends it (the master is reset with the port).
+  task automatic reg_access(input bit we, input logic [9:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit done);
+    int waited;
+    done = 0;
+    rdata = '0;
+    @(posedge reg_clk);
+    if (!reg_rst_n)
+      return;
+    #(DRIVE_DELAY);
+    reg_we = we;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    reg_req = 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (!reg_rst_n) begin
+        reg_req = 1'b0;
+        return;
+      end
+      if (reg_ack)
+        break;
+      waited++;
+      if (waited > 800) begin
+        fail($sformatf("register access to %03h never acknowledged", addr));
+        reg_req = 1'b0;
+        return;
+      end
+    end
+    rdata = reg_rdata;
+    if (we)
+      check(rdata == 0, $sformatf("register write to %03h acknowledged with rdata %08h", addr, rdata));
+    #(DRIVE_DELAY);
+    reg_req = 1'b0;
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (!reg_rst_n || !reg_ack)
+        break;
+      waited++;
+      if (waited > 800) begin
+        fail($sformatf("register access to %03h: reg_ack never fell", addr));
+        return;
+      end
+    end
+    done = 1;
+  endtask
+
+  int chain_entries;   // expected ENTRIES, NOROOM and CLASH for the next reads
+  int chain_noroom;
+  int chain_clash;
+
+  function automatic void chain_from_models();
+    chain_entries = 0;
+    chain_noroom = 0;
+    chain_clash = 0;
+    for (int p = 0; p < 8; p++) begin
+      chain_entries += match_model[p].entries;
+      chain_noroom += match_model[p].noroom;
+      chain_clash += match_model[p].clash;
+    end
+  endfunction
+
+  task automatic reg_read_check(logic [9:0] addr, string what);
+    logic [31:0] data;
+    logic [31:0] expected;
+    bit done;
+    reg_access(0, addr, '0, data, done);
+    if (!done) begin
+      fail($sformatf("register read %s (%03h) not completed", what, addr));
+      return;
+    end
+    expected = regs.read(addr, chain_entries, chain_noroom, chain_clash, 0);
+    check(data == expected, $sformatf("register %s (%03h) read %08h, expected %08h", what, addr, data, expected));
+  endtask
+
+  task automatic reg_write(logic [9:0] addr, logic [31:0] data);
+    logic [31:0] unused;
+    bit done;
+    reg_access(1, addr, data, unused, done);
+    if (!done)
+      fail($sformatf("register write %03h not completed", addr));
+    regs.write(addr, data, chain_entries);
+    if (addr == A_SPLIT)
+      for (int p = 0; p < 8; p++)
+        match_model[p].split = regs.split;
+  endtask
+
+  // Random accesses whose results do not depend on the traffic.
+  task automatic reg_random_access();
+    int pick;
+    pick = rng.below(12);
+    case (pick)
+      0, 1, 2: reg_read_check(A_ALLOC, "ALLOC");
+      3, 4: begin
+        logic [31:0] id;
+        id = {24'd0, ROW, 5'(rng.below(32))};
+        if (rng.chance(15))
+          id[7:5] = ROW + 3'd1 + 3'(rng.below(7));
+        reg_write(A_FREE, id);
+      end
+      5: reg_read_check(A_LIVE, "LIVE");
+      6: reg_read_check(A_STATUS, "STATUS");
+      7: reg_write(A_STATUS, 32'(rng.below(8)));
+      8: begin
+        reg_write(A_LIMIT, 32'(rng.below(64)));
+        reg_read_check(A_LIMIT, "LIMIT");
+      end
+      9: begin
+        reg_write(A_CLASS_MASK, rng.next() | 32'h1);
+        reg_read_check(A_CLASS_MASK, "CLASS_MASK");
+      end
+      10: begin
+        reg_write(A_QUOTA, rng.next());
+        reg_read_check(A_QUOTA, "QUOTA");
+      end
+      default: reg_read_check(A_ID, "ID");
+    endcase
+  endtask
+
+  // COMMON STEPS
+  task automatic cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic start_row();
+    rst_n = 0;
+    flush_core_side();
+    reg_rst_n = 0;
+    reg_req = 0;
+    reg_we = 0;
+    reg_addr = 0;
+    reg_wdata = 0;
+    cycles(30);
+    #0.21;
+    reg_rst_n = 1;
+    cycles(3);
+    #0.33;
+    rst_n = 1;
+  endtask
+
+  // every port is up: PEs ready and every link sender holding DEPTH credits
+  task automatic wait_ready();
+    int waited;
+    waited = 0;
+    while (since_rst < CREDIT_START + 300) begin
+      cycles(1);
+    end
+    check(inj_ready == '1, $sformatf("inject ready %08h %0d cycles after reset", inj_ready, since_rst));
+    for (int d = 0; d < side_count; d++)
+      for (int l = 0; l < lane_count; l++)
+        check(link_credits[d][l] == DEPTH, $sformatf("%s link in %0d holds %0d credits after start, expected %0d",
+                                                     d ? "south" : "north", l, link_credits[d][l], DEPTH));
+  endtask
+
+  function automatic int outstanding();
+    int n;
+    n = host_expect.size() + axis_queue.size() + axis_half.size();
+    for (int i = 0; i < pe_count; i++)
+      n += ej_expect[i].size() + inj_queue[i].size();
+    for (int d = 0; d < side_count; d++)
+      for (int l = 0; l < lane_count; l++)
+        n += link_expect[d][l].size() + link_queue[d][l].size();
+    return n;
+  endfunction
+
+  // wait until everything sent has come out, and a little longer for silent stores
+  task automatic drain(int limit, string step);
+    int waited;
+    waited = 0;
+    while (outstanding() > 0 && waited < limit) begin
+      cycles(1);
+      waited++;
+    end
+    if (outstanding() > 0) begin
+      fail($sformatf("%s: %0d tokens or words missing after %0d cycles", step, outstanding(), limit));
+      for (int i = 0; i < pe_count; i++)
+        for (int k = 0; k < ej_expect[i].size() && k < 3; k++)
+          $display("  missing at eject %0d: %s", i, word_text(ej_expect[i][k].w));
+      for (int d = 0; d < side_count; d++)
+        for (int l = 0; l < lane_count; l++)
+          if (link_expect[d][l].size() > 0)
+            $display("  missing at %s link out %0d: %0d flits, first %016h", d ? "south" : "north", l,
+                     link_expect[d][l].size(), link_expect[d][l][0]);
+      if (host_expect.size() > 0)
+        $display("  missing at m_axis: %0d tokens, first %016h", host_expect.size(), host_expect[0]);
+      for (int i = 0; i < pe_count; i++)
+        if (inj_queue[i].size() > 0)
+          $display("  inject %0d still holds %0d tokens", i, inj_queue[i].size());
+      for (int d = 0; d < side_count; d++)
+        for (int l = 0; l < lane_count; l++)
+          if (link_queue[d][l].size() > 0)
+            $display("  %s link in %0d still holds %0d flits (credits %0d)", d ? "south" : "north", l,
+                     link_queue[d][l].size(), link_credits[d][l]);
+      if (axis_queue.size() > 0)
+        $display("  s_axis still holds %0d beats", axis_queue.size());
+      for (int i = 0; i < pe_count; i++)
+        ej_expect[i].delete();
+      host_expect.delete();
+      for (int d = 0; d < side_count; d++)
+        for (int l = 0; l < lane_count; l++)
+          link_expect[d][l].delete();
+    end
+    cycles(40);
+  endtask
+
+  // the credit loops are whole again: every sender holds all its credits
+  task automatic check_credits_home(string step);
+    cycles(10);
+    for (int d = 0; d < side_count; d++)
+      for (int l = 0; l < lane_count; l++) begin
+        check(link_credits[d][l] == DEPTH, $sformatf("%s: %s link in %0d holds %0d credits, expected %0d", step,
+                                                     d ? "south" : "north", l, link_credits[d][l], DEPTH));
+        check(link_given[d][l] - link_received[d][l] == link_init_credits[d][l],
+              $sformatf("%s: %s link out %0d has %0d flits unreturned", step, d ? "south" : "north", l,
+                        link_init_credits[d][l] - (link_given[d][l] - link_received[d][l])));
+      end
+  endtask
+
+  // WORKLOAD TRAFFIC
+  // Matching outcomes must not depend on the order of sources, so a set never holds more than two open tags
+  // and a tag is never reused while open. The side of a pair whose halves come from two sources is free.
+  function automatic bit local_source_ok(int src, int c);
+    if (src < 32)
+      return 1;
+    if (src < 40)
+      return (src - 32) == c;
+    if (src < 48)
+      return (src - 40) == c;
+    return 1;
+  endfunction
+
+  int busy_source[$];   // sources that carry random workload traffic
+  int measure_busy[$];  // columns whose matching unit the measurement owns
+
+  function automatic bit in_list(int value, int list[$]);
+    foreach (list[k])
+      if (list[k] == value)
+        return 1;
+    return 0;
+  endfunction
+  int local_targets[$]; // matching units that take random workload traffic
+
+  function automatic int pick_partner(int c, int first);
+    for (int tries = 0; tries < 8; tries++) begin
+      int src;
+      src = busy_source[rng.below(busy_source.size())];
+      if (local_source_ok(src, c) && source_backlog(src) < 8)
+        return src;
+    end
+    return first;
+  endfunction
+
+  function automatic bit reserve_set(flit_t token);
+    int key;
+    longint open;
+    key = int'(tok_col(token)) * 1024 + store_index(token, regs.split);
+    open = {32'(int'(tok_col(token)) * 4 + int'(tok_pe(token))), 16'(tok_ctx(token)), 16'(tok_instr(token))};
+    if (open_key.exists(open))
+      return 0;
+    if (reserve.exists(key) && reserve[key] >= 2)
+      return 0;
+    if (!reserve.exists(key))
+      reserve[key] = 0;
+    reserve[key]++;
+    open_key[open] = 1;
+    return 1;
+  endfunction
+
+  task automatic job_local(int src);
+    int c;
+    int pe;
+    int kind;
+    logic [7:0] ctx;
+    logic [9:0] instr;
+    if (src >= 32 && src < 48)
+      c = (src - 32) % 8;
+    else
+      c = local_targets[rng.below(local_targets.size())];
+    pe = rng.below(4);
+    ctx = 8'(rng.next());
+    instr = 10'(rng.below(128));
+    kind = rng.below(100);
+    if (kind < 60) begin
+      flit_t left;
+      flit_t right;
+      int other;
+      left = new_token(src, 0, ctx, instr, 0, 1, ROW, c, pe);
+      if (!reserve_set(left))
+        return;
+      other = pick_partner(c, src);
+      right = new_token(other, 0, ctx, instr, 1, 1, ROW, c, pe);
+      if (rng.chance(50)) begin
+        send(src, left);
+        send(other, right);
+        expect_word(c * 4 + pe, pair_word(left, right), other != src, 1);
+      end else begin
+        right = new_token(src, 0, ctx, instr, 1, 1, ROW, c, pe);
+        left = new_token(other, 0, ctx, instr, 0, 1, ROW, c, pe);
+        send(src, right);
+        send(other, left);
+        expect_word(c * 4 + pe, pair_word(right, left), other != src, 1);
+      end
+    end else if (kind < 85) begin
+      flit_t token;
+      token = new_token(src, 0, ctx, 10'(rng.below(1024)), rng.below(2), 0, ROW, c, pe);
+      send(src, token);
+      expect_word(c * 4 + pe, one_operand_word(token, KIND_SINGLE), 0, 0);
+    end else if (kind < 93) begin
+      flit_t token;
+      token = new_token(src, 0, ctx, 10'(128 + rng.below(896)), rng.below(2), 1, ROW, c, pe);
+      send(src, token);
+      expect_word(c * 4 + pe, one_operand_word(token, KIND_NOROOM), 0, 0);
+    end else begin
+      flit_t first;
+      flit_t second;
+      bit side;
+      side = rng.below(2);
+      first = new_token(src, 0, ctx, instr, side, 1, ROW, c, pe);
+      if (!reserve_set(first))
+        return;
+      second = new_token(src, 0, ctx, instr, side, 1, ROW, c, pe);
+      send(src, first);
+      send(src, second);
+      expect_word(c * 4 + pe, clash_word(first, second), 0, 1);
+    end
+  endtask
+
+  task automatic job_passing(int src);
+    flit_t token;
+    int col;
+    logic [2:0] row;
+    bit host;
+    host = 0;
+    if (src >= 32 && src < 40) begin
+      col = src - 32;
+      row = ROW + 1 + 3'(rng.below(4));
+    end else if (src >= 40 && src < 48) begin
+      col = src - 40;
+      row = 3'(rng.below(int'(ROW)));
+    end else begin
+      col = rng.below(8);
+      row = rng.chance(50) ? 3'(rng.below(int'(ROW))) : ROW + 1 + 3'(rng.below(4));
+      host = src < 32 && rng.chance(40);
+    end
+    token = new_token(src, host, 8'(rng.next()), 10'(rng.next()), rng.below(2), rng.below(2), row, col,
+                      rng.below(4));
+    send(src, token);
+    expect_passing(token);
+  endtask
+
+  task automatic job_host(int src);
+    flit_t token;
+    token = new_token(src, 1, 8'(rng.next()), 10'(rng.next()), rng.below(2), rng.below(2), 3'(rng.below(8)),
+                      3'(rng.below(8)), rng.below(4));
+    send(src, token);
+    expect_passing(token);
+  endtask
+
+  task automatic job_random(int src);
+    bit local_ok;
+    local_ok = 1;
+    if (src >= 32 && src < 48)
+      local_ok = !in_list((src - 32) % 8, measure_busy);
+    if (src < 32 && rng.chance(12))
+      job_host(src);
+    else if (local_ok && rng.chance(55))
+      job_local(src);
+    else
+      job_passing(src);
+  endtask
+
+
+  // Match-rate pattern: tags alternate bank pairs and PEs, two tags open at a time.
+  int match_tag;
+
+  task automatic job_match_pattern(int src, int c);
+    flit_t left0;
+    flit_t left1;
+    flit_t right0;
+    flit_t right1;
+    logic [9:0] i0;
+    logic [9:0] i1;
+    i0 = 10'(match_tag % 128);
+    i1 = 10'((match_tag + 1) % 128);
+    left0 = new_token(src, 0, 8'h5A, i0, 0, 1, ROW, c, match_tag % 4);
+    left1 = new_token(src, 0, 8'h5A, i1, 0, 1, ROW, c, (match_tag + 1) % 4);
+    right0 = new_token(src, 0, 8'h5A, i0, 1, 1, ROW, c, match_tag % 4);
+    right1 = new_token(src, 0, 8'h5A, i1, 1, 1, ROW, c, (match_tag + 1) % 4);
+    send(src, left0);
+    send(src, left1);
+    send(src, right0);
+    send(src, right1);
+    expect_word(c * 4 + match_tag % 4, pair_word(left0, right0), 0, 0);
+    expect_word(c * 4 + (match_tag + 1) % 4, pair_word(left1, right1), 0, 0);
+    match_tag += 2;
+  endtask
+
+  // Saturation pattern for a north link lane: tokens for rows to the north in that column.
+  task automatic job_north_lane(int src, int lane);
+    flit_t token;
+    token = new_token(src, 0, 8'(rng.next()), 10'(rng.next()), rng.below(2), 1, 3'(rng.below(int'(ROW))),
+                      lane, rng.below(4));
+    send(src, token);
+    expect_passing(token);
+  endtask
+
+  task automatic job_south_lane(int src, int lane);
+    flit_t token;
+    token = new_token(src, 0, 8'(rng.next()), 10'(rng.next()), rng.below(2), 1, ROW + 1 + 3'(rng.below(4)),
+                      lane, rng.below(4));
+    send(src, token);
+    expect_passing(token);
+  endtask
+
+  int north_lane_sources[$];
+  int south_lane_sources[$];
+  int saturate_north;
+  int saturate_south;
+  int match_source;
+  int match_column;
+  int through_lane;
+
+  always @(posedge clk) begin
+    if (generate_on && rst_n) begin
+      foreach (busy_source[k])
+        if (source_backlog(busy_source[k]) < 4)
+          job_random(busy_source[k]);
+      foreach (north_lane_sources[k])
+        if (source_backlog(north_lane_sources[k]) < 6)
+          job_north_lane(north_lane_sources[k], saturate_north);
+      foreach (south_lane_sources[k])
+        if (source_backlog(south_lane_sources[k]) < 6)
+          job_south_lane(south_lane_sources[k], saturate_south);
+      if (match_source >= 0 && source_backlog(match_source) < 8)
+        job_match_pattern(match_source, match_column);
+      if (through_lane >= 0 && source_backlog(32 + through_lane) < 6)
+        job_south_lane(32 + through_lane, through_lane);
+    end
+  end
+
+  task automatic clear_traffic_plan();
+    generate_on = 0;
+    busy_source.delete();
+    local_targets.delete();
+    north_lane_sources.delete();
+    south_lane_sources.delete();
+    measure_busy.delete();
+    match_source = -1;
+    saturate_north = -1;
+    saturate_south = -1;
+    through_lane = -1;
+  endtask
+
+  // Every source busy except those named; local traffic for every matching unit not excluded.
+  task automatic plan_random_traffic(int skip_column_local, int skip_sources[$]);
+    clear_traffic_plan();
+    for (int src = 0; src <= SRC_AXIS; src++)
+      if (!in_list(src, skip_sources))
+        busy_source.push_back(src);
+    for (int c = 0; c < 8; c++)
+      if (c != skip_column_local)
+        local_targets.push_back(c);
+    if (skip_column_local >= 0)
+      measure_busy.push_back(skip_column_local);
+  endtask
+
+  // RUNS
+  bit register_loop_done;
+
+  task automatic run_workload(bit stress);
+    int skip[$];
+    real link_rate;
+    real match_rate;
+    int window;
+    start_row();
+    if (stress) begin
+      for (int i = 0; i < pe_count; i++) begin
+        inj_idle_pct[i] = rng.below(40);
+        ej_ready_pct[i] = 40 + rng.below(60);
+      end
+      for (int d = 0; d < side_count; d++)
+        for (int l = 0; l < lane_count; l++) begin
+          link_idle_pct[d][l] = rng.below(30);
+          link_slow_pct[d][l] = rng.below(40);
+        end
+      axis_idle_pct = 20;
+      m_ready_pct = 60;
+    end
+    wait_ready();
+
+    // partition 2 saturates its north lane from its own PEs and the south neighbour;
+    // partition 5 port 0 feeds its own matching unit alone
+    if (stress)
+      skip = {};
+    else
+      skip = '{8, 9, 10, 11, 20, 21, 22, 23, 42};
+    plan_random_traffic(stress ? -1 : 5, skip);
+    if (!stress) begin
+      north_lane_sources = '{8, 9, 10, 11, 42};
+      saturate_north = 2;
+      match_source = 20;
+      match_column = 5;
+      measure_link_lane = 2;
+      measure_match_port = 20;
+    end
+    window = 1000;
+    measure_from = cyc + 300;
+    measure_to = measure_from + window;
+    generate_on = 1;
+
+    register_loop_done = 0;
+    fork
+      begin
+        while (cyc < measure_to + 100)
+          reg_random_access();
+        register_loop_done = 1;
+      end
+    join_none
+    while (cyc < measure_to + 100)
+      cycles(1);
+    generate_on = 0;
+    axis_flush_half();
+    while (!register_loop_done)
+      cycles(1);
+    drain(3000, "workload");
+    check_credits_home("workload");
+
+    // counters of the whole run
+    chain_entries = 0;
+    chain_noroom = words_by_kind[KIND_NOROOM];
+    chain_clash = words_by_kind[KIND_CLASH];
+    reg_read_check(A_ENTRIES, "ENTRIES");
+    reg_read_check(A_NOROOM, "NOROOM");
+    reg_read_check(A_CLASH, "CLASH");
+    check(host_last_tlast, "last m_axis beat did not carry tlast");
+
+    if (!stress) begin
+      link_rate = 100.0 * measure_link_flits / window;
+      match_rate = 100.0 * measure_match_tokens / window;
+      $display("FIGURE link_rate_pct %0d", int'(link_rate));
+      $display("FIGURE match_rate_pct %0d", int'(match_rate));
+      check(measure_link_flits == window, $sformatf("north link 2 carried %0d flits in %0d cycles", measure_link_flits,
+                                                    window));
+      check(measure_match_tokens == window, $sformatf("matching unit 5 took %0d tokens in %0d cycles",
+                                                      measure_match_tokens, window));
+    end
+    $display("FIGURE cycles %0d", cyc);
+    $display("%s: %0d pair, %0d single, %0d clash, %0d noroom words, %0d host tokens in %0d beats", test_name,
+             words_by_kind[KIND_PAIR], words_by_kind[KIND_SINGLE], words_by_kind[KIND_CLASH],
+             words_by_kind[KIND_NOROOM], host_tokens, host_beats);
+  endtask
+
+  // R3: the bench as receiver returns only 3 credits, then DEPTH; the bench as sender fills the row's buffers
+  task automatic run_credits();
+    int window;
+    int depth_list[2];
+    depth_list = '{3, DEPTH};
+    foreach (depth_list[k]) begin
+      int north_before;
+      int south_before;
+      int in_before;
+      int in_lane;
+      start_row();
+      for (int d = 0; d < side_count; d++)
+        for (int l = 0; l < lane_count; l++)
+          link_init_credits[d][l] = depth_list[k];
+      cycles(2);
+
+      // north lane 6 from partition 6's PEs and the south link; south lane 1 from the PEs of partitions 0
+      // and 1; north link in 3 alone to south lane 3, so its input rate is the row's
+      clear_traffic_plan();
+      north_lane_sources = '{24, 25, 26, 27, 46};
+      south_lane_sources = '{0, 1, 2, 3, 4, 5, 6, 7};
+      saturate_north = 6;
+      saturate_south = 1;
+      in_lane = 3;
+      through_lane = 3;
+      window = 600;
+      measure_link_lane = 6;
+      // flits wait before the first start credit, so the first flit leaves with it
+      measure_from = cyc + 400;
+      measure_to = measure_from + window;
+      generate_on = 1;
+      while (cyc < measure_from)
+        cycles(1);
+      north_before = int'(link_received[0][6]);
+      south_before = int'(link_received[1][1]);
+      in_before = link_sent[0][in_lane];
+      while (cyc < measure_to)
+        cycles(1);
+      begin
+        int north_rate;
+        int south_rate;
+        int in_rate;
+        north_rate = (100 * (int'(link_received[0][6]) - north_before) + window / 2) / window;
+        south_rate = (100 * (int'(link_received[1][1]) - south_before) + window / 2) / window;
+        in_rate = (100 * (link_sent[0][in_lane] - in_before) + window / 2) / window;
+        $display("credits %0d: north out 6 %0d%%, south out 1 %0d%%, north in 3 %0d%%", depth_list[k], north_rate,
+                 south_rate, in_rate);
+        if (k == 0)
+          $display("FIGURE link_rate_depth3_pct %0d", north_rate < south_rate ? north_rate : south_rate);
+        check(north_rate == 100 && south_rate == 100,
+              $sformatf("with %0d credits the saturated links ran at %0d%% and %0d%%", depth_list[k], north_rate,
+                        south_rate));
+        check(in_rate == 100, $sformatf("north link in 3 accepted %0d%% of the cycles", in_rate));
+      end
+      generate_on = 0;
+      drain(2000, $sformatf("credits %0d", depth_list[k]));
+      check_credits_home($sformatf("credits %0d", depth_list[k]));
+    end
+  endtask
+
+  // PAIR LATENCY, SAME-PAIR STALL, R2
+  task automatic run_latency();
+    flit_t tok;
+    flit_t left_x;
+    flit_t left_y;
+    int single_latency;
+    int pair_latency;
+    int src;
+    int c;
+    int port;
+    longint first_cycle;
+    start_row();
+    wait_ready();
+    clear_traffic_plan();
+    c = 4;
+    src = c * 4 + 1;
+
+    // bypass and pair latency on an idle row, inject port to eject port
+    tok = new_token(src, 0, 8'h11, 10'h020, 0, 0, ROW, c, 2);
+    send_modelled(src, tok);
+    drain(200, "bypass latency");
+    single_latency = ej_last_latency[c * 4 + 2];
+    send_modelled(src, new_token(src, 0, 8'h11, 10'h021, 0, 1, ROW, c, 2));
+    drain(200, "store left");
+    send_modelled(src, new_token(src, 0, 8'h11, 10'h021, 1, 1, ROW, c, 2));
+    drain(200, "pair latency");
+    pair_latency = ej_last_latency[c * 4 + 2];
+    $display("FIGURE pair_latency_cycles %0d", pair_latency);
+    $display("FIGURE single_latency_cycles %0d", single_latency);
+    // one hop of two cycles brings the token from the inject port to the matching unit's queue
+    check(pair_latency - 2 <= 5, $sformatf("pair left %0d cycles after injection, more than 2 + 5", pair_latency));
+    check(pair_latency <= single_latency, $sformatf("pair latency %0d above bypass latency %0d", pair_latency,
+                                                    single_latency));
+
+    // same pair back to back: the second waits a cycle; the other pair does not
+    for (int same = 1; same >= 0; same--) begin
+      logic [9:0] ix;
+      logic [9:0] iy;
+      ix = 10'h040;
+      iy = same ? 10'h042 : 10'h043;
+      left_x = new_token(src, 0, 8'h22, ix, 0, 1, ROW, c, 0);
+      left_y = new_token(src, 0, 8'h22, iy, 0, 1, ROW, c, 1);
+      send_modelled(src, left_x);
+      send_modelled(src, left_y);
+      drain(200, "store pair halves");
+      send_modelled(src, new_token(src, 0, 8'h22, ix, 1, 1, ROW, c, 0));
+      send_modelled(src, new_token(src, 0, 8'h22, iy, 1, 1, ROW, c, 1));
+      drain(200, "pairs back to back");
+      first_cycle = ej_last_cycle[c * 4];
+      $display("%s bank pair: words %0d cycles apart", same ? "same" : "other", ej_last_cycle[c * 4 + 1] -
+               first_cycle);
+      if (same)
+        check(ej_last_cycle[c * 4 + 1] - first_cycle == 2,
+              $sformatf("same-pair hits %0d cycles apart, expected 2 (one stall)", ej_last_cycle[c * 4 + 1] -
+                        first_cycle));
+      else
+        check(ej_last_cycle[c * 4 + 1] - first_cycle == 1,
+              $sformatf("hits on alternate pairs %0d cycles apart, expected 1", ej_last_cycle[c * 4 + 1] -
+                        first_cycle));
+    end
+
+    // both halves of a pair one cycle apart, each order, to a quiet and a busy PE
+    for (int k = 0; k < 4; k++) begin
+      send_modelled(src, new_token(src, 0, 8'h55, 10'(8 + 2 * k), k % 2, 1, ROW, c, k));
+      send_modelled(src, new_token(src, 0, 8'h55, 10'(8 + 2 * k), 1 - k % 2, 1, ROW, c, k));
+    end
+    drain(200, "pair halves back to back");
+    chain_from_models();
+    check(chain_entries == 0, "model holds operands after back-to-back halves");
+
+    // R2: hit and bypass to one PE in every order, back to back, with eject ready high, random and held low
+    port = c * 4 + 3;
+    for (int mode = 0; mode < 3; mode++) begin
+      ej_ready_pct[port] = mode == 0 ? 100 : mode == 1 ? 50 : 0;
+      for (int order = 0; order < 8; order++) begin
+        // bits of order: first token hit or bypass, second, third
+        for (int k = 0; k < 3; k++)
+          if (order[k])
+            send_modelled(src, new_token(src, 0, 8'h33, 10'(2 * (order * 3 + k)), 0, 1, ROW, c, 3));
+      end
+      drain(200, "R2 stores");
+      for (int order = 0; order < 8; order++)
+        for (int k = 0; k < 3; k++) begin
+          if (order[k])
+            send_modelled(src, new_token(src, 0, 8'h33, 10'(2 * (order * 3 + k)), 1, 1, ROW, c, 3));
+          else
+            send_modelled(src, new_token(src, 0, 8'h33, 10'(2 * (order * 3 + k) + 1), 1, 0, ROW, c, 3));
+        end
+      // a stall of the eject port fills its FIFO and the pipeline behind it
+      if (mode == 2) begin
+        cycles(60);
+        check(ej_expect[port].size() == 24, $sformatf("R2: %0d words left with eject ready low, expected 24",
+                                                     ej_expect[port].size()));
+        ej_ready_pct[port] = 100;
+      end
+      drain(400, "R2 hit and bypass");
+    end
+
+    // hits interleaved with bypasses over four PEs
+    for (int k = 0; k < 16; k++)
+      send_modelled(src, new_token(src, 0, 8'h44, 10'(k), 0, 1, ROW, c, k % 4));
+    drain(200, "R2 second stores");
+    for (int k = 0; k < 16; k++) begin
+      send_modelled(src, new_token(src, 0, 8'h44, 10'(k), 1, 1, ROW, c, k % 4));
+      send_modelled(src, new_token(src, 0, 8'h45, 10'(k), 0, 0, ROW, c, k % 4));
+    end
+    drain(400, "R2 interleaved");
+    chain_from_models();
+    reg_read_check(A_ENTRIES, "ENTRIES");
+  endtask
+
+  // R1: contexts of equal class from two rows at one instruction never pair
+  task automatic run_rows();
+    logic [31:0] id;
+    logic [7:0] own;
+    logic [7:0] other;
+    bit done;
+    int c;
+    start_row();
+    wait_ready();
+    clear_traffic_plan();
+    for (int split = 0; split < 4; split++) begin
+      chain_from_models();
+      reg_write(A_SPLIT, split);
+      reg_read_check(A_SPLIT, "SPLIT");
+      cycles(30);
+      reg_access(0, A_ALLOC, '0, id, done);
+      check(done && id == regs.alloc() && id[7:5] == ROW, $sformatf("ALLOC returned %08h, expected an ID of row %0d",
+                                                                   id, ROW));
+      own = id[7:0];
+      other = {ROW - 3'd1, own[4:0]};
+      c = split * 2 + 1;
+      for (int order = 0; order < 2; order++) begin
+        flit_t own_left;
+        flit_t other_right;
+        logic [9:0] instr;
+        instr = 10'(5 + order * 2);
+        own_left = new_token(c * 4, 0, own, instr, 0, 1, ROW, c, 1);
+        other_right = new_token(32 + c, 0, other, instr, 1, 1, ROW, c, 1);
+        if (order == 0) begin
+          send_modelled(c * 4, own_left);
+          drain(100, "R1 own left");
+          send_modelled(32 + c, other_right);
+        end else begin
+          send_modelled(32 + c, other_right);
+          drain(100, "R1 other right");
+          send_modelled(c * 4, own_left);
+        end
+        drain(100, "R1 both waiting");
+        chain_from_models();
+        check(chain_entries == 2 * (order + 1), "R1: model does not hold both operands");
+        reg_read_check(A_ENTRIES, "ENTRIES");
+      end
+      for (int order = 0; order < 2; order++) begin
+        logic [9:0] instr;
+        instr = 10'(5 + order * 2);
+        send_modelled(32 + c, new_token(32 + c, 0, other, instr, 0, 1, ROW, c, 1));
+        drain(100, "R1 other pair");
+        send_modelled(c * 4 + 2, new_token(c * 4 + 2, 0, own, instr, 1, 1, ROW, c, 1));
+        drain(100, "R1 own pair");
+      end
+      chain_from_models();
+      reg_read_check(A_ENTRIES, "ENTRIES");
+      reg_write(A_FREE, {24'd0, own});
+      reg_read_check(A_LIVE, "LIVE");
+    end
+  endtask
+
+  // R7 and out of range for each split; the allocator under each split
+  task automatic run_split();
+    flit_t waiting;
+    int c;
+    start_row();
+    wait_ready();
+    clear_traffic_plan();
+
+    // refused with an operand waiting, then with a live context
+    c = 6;
+    waiting = new_token(c * 4, 0, 8'h07, 10'h003, 0, 1, ROW, c, 0);
+    send_modelled(c * 4, waiting);
+    drain(100, "R7 store");
+    cycles(20);
+    chain_from_models();
+    reg_read_check(A_ENTRIES, "ENTRIES");
+    reg_write(A_SPLIT, 1);
+    reg_read_check(A_SPLIT, "SPLIT");
+    reg_read_check(A_STATUS, "STATUS");
+    check(regs.status[0], "model did not refuse the split write");
+    reg_write(A_STATUS, 1);
+    reg_read_check(A_STATUS, "STATUS");
+    send_modelled(c * 4, new_token(c * 4, 0, 8'h07, 10'h003, 1, 1, ROW, c, 0));
+    drain(100, "R7 partner");
+    cycles(20);
+    chain_from_models();
+    reg_read_check(A_ENTRIES, "ENTRIES");
+    reg_read_check(A_ALLOC, "ALLOC");
+    reg_write(A_SPLIT, 2);
+    reg_read_check(A_SPLIT, "SPLIT");
+    reg_read_check(A_STATUS, "STATUS");
+    reg_write(A_STATUS, 7);
+    reg_write(A_FREE, {24'd0, ROW, 5'd0});
+    reg_read_check(A_LIVE, "LIVE");
+
+    for (int split = 0; split < 4; split++) begin
+      int limit_instr;
+      chain_from_models();
+      reg_write(A_SPLIT, split);
+      reg_read_check(A_SPLIT, "SPLIT");
+      reg_read_check(A_STATUS, "STATUS");
+      cycles(30);
+      limit_instr = 1 << (7 - split);
+      for (int p = 0; p < 8; p++) begin
+        int src;
+        src = p * 4 + split;
+        // last instruction in range waits and pairs; first out of range and the largest are refused
+        send_modelled(src, new_token(src, 0, 8'hA0 + 8'(p), 10'(limit_instr - 1), 1, 1, ROW, p, p % 4));
+        send_modelled(src, new_token(src, 0, 8'hA0 + 8'(p), 10'(limit_instr), 0, 1, ROW, p, p % 4));
+        send_modelled(src, new_token(src, 0, 8'hA0 + 8'(p), 10'h3FF, 1, 1, ROW, p, p % 4));
+        send_modelled(src, new_token(src, 0, 8'hA0 + 8'(p), 10'(limit_instr - 1), 0, 1, ROW, p, p % 4));
+        // two contexts of another class at one instruction use other sets: no room only within a class
+        send_modelled(src, new_token(src, 0, 8'h10, 10'h002, 0, 1, ROW, p, 1));
+        send_modelled(src, new_token(src, 0, 8'h30, 10'h002, 0, 1, ROW, p, 1));
+        send_modelled(src, new_token(src, 0, 8'h11, 10'h002, 0, 1, ROW, p, 1));
+        send_modelled(src, new_token(src, 0, 8'h50, 10'h002, 1, 1, ROW, p, 1));
+      end
+      drain(300, $sformatf("split %0d ranges", split));
+      cycles(20);
+      chain_from_models();
+      reg_read_check(A_ENTRIES, "ENTRIES");
+      reg_read_check(A_NOROOM, "NOROOM");
+      for (int p = 0; p < 8; p++) begin
+        int src;
+        src = p * 4 + split;
+        send_modelled(src, new_token(src, 0, 8'h10, 10'h002, 1, 1, ROW, p, 1));
+        send_modelled(src, new_token(src, 0, 8'h30, 10'h002, 1, 1, ROW, p, 1));
+        send_modelled(src, new_token(src, 0, 8'h11, 10'h002, 1, 1, ROW, p, 1));
+      end
+      drain(300, $sformatf("split %0d close", split));
+      cycles(20);
+      chain_from_models();
+      reg_read_check(A_ENTRIES, "ENTRIES");
+
+      // allocate until refused, under a mask, quota and limit of this split's classes
+      reg_write(A_CLASS_MASK, split == 0 ? 32'hFE : 32'hFD);
+      reg_write(A_QUOTA, 32'h0000_000D);
+      reg_write(A_LIMIT, split + 2);
+      for (int k = 0; k < 4; k++)
+        reg_read_check(A_ALLOC, "ALLOC");
+      reg_read_check(A_LIVE, "LIVE");
+      reg_write(A_LIMIT, 9);
+      reg_write(A_QUOTA, 32'hFFFF);
+      reg_write(A_CLASS_MASK, 32'hFF);
+      for (int k = 0; k < 10; k++)
+        reg_read_check(A_ALLOC, "ALLOC");
+      reg_read_check(A_LIVE, "LIVE");
+      // refused while live, then every context freed, once more and from another row
+      reg_write(A_SPLIT, (split + 1) % 4);
+      reg_read_check(A_STATUS, "STATUS");
+      for (int k = 0; k < 32; k++)
+        if (regs.live[k])
+          reg_write(A_FREE, {24'd0, ROW, 5'(k)});
+      reg_write(A_FREE, {24'd0, ROW, 5'd3});
+      reg_read_check(A_STATUS, "STATUS");
+      reg_write(A_STATUS, 7);
+      reg_write(A_FREE, {24'd0, ROW + 3'd1, 5'd0});
+      reg_read_check(A_STATUS, "STATUS");
+      reg_write(A_STATUS, 7);
+      reg_read_check(A_LIVE, "LIVE");
+    end
+  endtask
+
+  // errors: side clash, both ways held, counters; R8 host tokens; tkeep errors
+  task automatic run_errors();
+    int src;
+    int c;
+    start_row();
+    wait_ready();
+    clear_traffic_plan();
+    c = 3;
+    src = 13;
+    // clash on each side, no room with both ways held
+    for (int side = 0; side < 2; side++) begin
+      send_modelled(src, new_token(src, 0, 8'h21, 10'h009, side, 1, ROW, c, 2));
+      send_modelled(src, new_token(src, 0, 8'h21, 10'h009, side, 1, ROW, c, 2));
+    end
+    send_modelled(src, new_token(src, 0, 8'h31, 10'h00C, 0, 1, ROW, c, 0));
+    send_modelled(src, new_token(src, 0, 8'h32, 10'h00C, 1, 1, ROW, c, 0));
+    send_modelled(src, new_token(src, 0, 8'h33, 10'h00C, 0, 1, ROW, c, 0));
+    send_modelled(src, new_token(src, 0, 8'h33, 10'h00C, 1, 1, ROW, c, 0));
+    // a clash leaves the set empty: the next operand waits again
+    send_modelled(src, new_token(src, 0, 8'h21, 10'h009, 1, 1, ROW, c, 2));
+    drain(200, "errors");
+    cycles(20);
+    chain_from_models();
+    reg_read_check(A_ENTRIES, "ENTRIES");
+    reg_read_check(A_NOROOM, "NOROOM");
+    reg_read_check(A_CLASH, "CLASH");
+    send_modelled(src, new_token(src, 0, 8'h31, 10'h00C, 1, 1, ROW, c, 0));
+    send_modelled(src, new_token(src, 0, 8'h32, 10'h00C, 0, 1, ROW, c, 0));
+    send_modelled(src, new_token(src, 0, 8'h21, 10'h009, 0, 1, ROW, c, 2));
+    drain(200, "errors closed");
+    cycles(20);
+    chain_from_models();
+    reg_read_check(A_ENTRIES, "ENTRIES");
+
+    // R8: a single host token, then odd numbers, from far and near partitions
+    for (int count = 1; count <= 7; count += 2) begin
+      int beats_start;
+      int single_start;
+      beats_start = host_beats;
+      single_start = host_single_beats;
+      for (int k = 0; k < count; k++)
+        send_modelled(k % 2 ? 2 : 31, new_token(k % 2 ? 2 : 31, 1, 8'h77, 10'(k), 0, 1, ROW, 3'd7, 0));
+      drain(300, $sformatf("R8 %0d host tokens", count));
+      check(host_last_tlast, $sformatf("R8: last beat of %0d host tokens without tlast", count));
+      if (count == 1)
+        check(host_beats == beats_start + 1 && host_single_beats == single_start + 1,
+              "R8: a single host token did not leave alone in one beat");
+    end
+    // a burst held back by tready: tokens wait behind the beats, so tlast is low until the last one
+    begin
+      int open_start;
+      open_start = host_open_beats;
+      m_ready_pct = 0;
+      for (int k = 0; k < 14; k++)
+        send_modelled(5, new_token(5, 1, 8'h79, 10'(k), 0, 1, ROW, 3'd1, 0));
+      cycles(150);
+      m_ready_pct = 100;
+      drain(300, "R8 held burst");
+      check(host_open_beats > open_start, "R8: no beat of a held burst of 14 host tokens had tlast low");
+      check(host_last_tlast, "R8: last beat of a held burst without tlast");
+    end
+    m_ready_pct = 40;
+    for (int k = 0; k < 9; k++)
+      send_modelled(k * 3, new_token(k * 3, 1, 8'h78, 10'(k), 1, 0, 3'(k % 8), 3'(k % 8), 1));
+    drain(300, "R8 host tokens with tready random");
+    check(host_last_tlast, "R8: last beat without tlast");
+    m_ready_pct = 100;
+
+    // lanes with some tkeep bits clear are dropped and flagged
+    begin
+      beat_t beat;
+      flit_t good;
+      flit_t bad;
+      good = new_token(SRC_AXIS, 0, 8'h61, 10'h001, 0, 0, ROW, 3'd2, 1);
+      bad = new_token(SRC_AXIS, 0, 8'h61, 10'h002, 0, 0, ROW, 3'd2, 1);
+      expect_word(2 * 4 + 1, one_operand_word(good, KIND_SINGLE), 0, 0);
+      beat.data = {bad, good};
+      beat.keep = 16'h7FFF;
+      beat.last = 1;
+      axis_queue.push_back(beat);
+      drain(200, "tkeep lane 1");
+      regs.status[2] = 1;
+      reg_read_check(A_STATUS, "STATUS");
+      reg_write(A_STATUS, 4);
+      reg_read_check(A_STATUS, "STATUS");
+      good = new_token(SRC_AXIS, 0, 8'h62, 10'h003, 0, 0, ROW, 3'd2, 1);
+      bad = new_token(SRC_AXIS, 0, 8'h62, 10'h004, 0, 0, ROW, 3'd2, 1);
+      expect_word(2 * 4 + 1, one_operand_word(good, KIND_SINGLE), 0, 0);
+      beat.data = {good, bad};
+      beat.keep = 16'hFF01;
+      axis_queue.push_back(beat);
+      drain(200, "tkeep lane 0");
+      regs.status[2] = 1;
+      reg_read_check(A_STATUS, "STATUS");
+      reg_write(A_STATUS, 4);
+      beat.data = {bad, good};
+      beat.keep = 16'h0000;
+      axis_queue.push_back(beat);
+      drain(200, "tkeep empty beat");
+      reg_read_check(A_STATUS, "STATUS");
+      beat.keep = 16'h7FFE;
+      axis_queue.push_back(beat);
+      drain(200, "tkeep both lanes partial");
+      regs.status[2] = 1;
+      reg_read_check(A_STATUS, "STATUS");
+      reg_write(A_STATUS, 4);
+    end
+
+    // read-only and unlisted addresses
+    reg_read_check(A_ALLOC, "ALLOC");
+    reg_write(A_LIVE, 32'hFFFF_FFFF);
+    reg_write(A_ALLOC, 32'hFFFF_FFFF);
+    reg_write(A_ENTRIES, 32'hFFFF_FFFF);
+    reg_write(A_ID, 32'hFFFF_FFFF);
+    reg_write(10'h00C, 32'hFFFF_FFFF);
+    reg_write(10'h3FF, 32'hFFFF_FFFF);
+    reg_read_check(A_LIVE, "LIVE");
+    reg_read_check(A_ID, "ID");
+    reg_read_check(10'h00C, "unlisted 00C");
+    reg_read_check(10'h3FF, "unlisted 3FF");
+    reg_read_check(10'h200, "unlisted 200");
+    reg_read_check(A_STATUS, "STATUS");
+    chain_from_models();
+    reg_read_check(A_NOROOM, "NOROOM");
+    reg_read_check(A_CLASH, "CLASH");
+  endtask
+
+  // CORE RESET ALONE (R4, R5, R6)
+  // core reset trials: clk cycles from the request to the reset, and reset length (the short ones end
+  // before the register front end has seen the reset through its synchronizer)
+  int reset_delays[12] = '{1, 12, 24, 30, 34, 37, 40, 24, 28, 31, 34, 37};
+  int reset_lengths[12] = '{20, 20, 20, 20, 20, 20, 20, 5, 5, 5, 5, 5};
+
+  task automatic run_core_reset();
+    logic [31:0] data;
+    bit done;
+    int skip[$];
+    start_row();
+    wait_ready();
+    skip = {};
+    plan_random_traffic(-1, skip);
+    generate_on = 1;
+    reg_read_check(A_ALLOC, "ALLOC");
+    reg_read_check(A_ALLOC, "ALLOC");
+    cycles(100);
+
+    // ALLOC pending when the core reset comes, before the core acts, between action and acknowledge, and
+    // after the access: held until the core is back and served once on its reset state. An acknowledge that
+    // rises within three reg_clk cycles of the reset may still carry the answer from before it.
+    foreach (reset_delays[trial]) begin
+      logic [31:0] before_value;
+      logic [31:0] after_value;
+      realtime reset_time;
+      realtime release_time;
+      before_value = regs.alloc_index() < 0 ? 32'h8000_0000 : {24'd0, ROW, 5'(regs.alloc_index())};
+      after_value = {24'd0, ROW, 5'd0};
+      fork
+        begin
+          reg_access(0, A_ALLOC, '0, data, done);
+        end
+        begin
+          @(posedge reg_req);
+          cycles(reset_delays[trial]);
+          #0.3;
+          rst_n = 0;
+          reset_time = $realtime;
+          generate_on = 0;
+          flush_core_side();
+          cycles(reset_lengths[trial]);
+          #0.17;
+          rst_n = 1;
+          release_time = $realtime;
+        end
+      join
+      check(done, "ALLOC pending at core reset not completed");
+      if (ack_rise_time < reset_time) begin
+        check(data == before_value, $sformatf("ALLOC finished before core reset returned %08h, expected %08h", data,
+                                              before_value));
+      end else if (ack_rise_time < reset_time + 15.0 && data == before_value) begin
+        $display("ALLOC answered from before the core reset, %0.1f ns after it", ack_rise_time - reset_time);
+      end else begin
+        check(ack_rise_time > release_time,
+              $sformatf("ALLOC acknowledged %0.1f ns after the core reset, while held", ack_rise_time - reset_time));
+        check(data == regs.alloc(), $sformatf("ALLOC across core reset (delay %0d) returned %08h, expected %08h",
+                                              reset_delays[trial], data, after_value));
+      end
+      $display("core reset of %0d cycles %0d cycles after the request: ALLOC %08h, acknowledge %0.1f ns after it",
+               reset_lengths[trial], reset_delays[trial], data, ack_rise_time - reset_time);
+      reg_read_check(A_LIVE, "LIVE");
+      reg_read_check(A_LIMIT, "LIMIT");
+      reg_read_check(A_ALLOC, "ALLOC");
+    end
+    wait_ready();
+
+    // second core reset: ID answered during it; every port used in the first cycle after it
+    plan_random_traffic(-1, skip);
+    generate_on = 1;
+    cycles(150);
+    #0.4;
+    rst_n = 0;
+    generate_on = 0;
+    flush_core_side();
+    cycles(12);
+    reg_access(0, A_ID, '0, data, done);
+    check(done && data == {ID_CODE, ID_VERSION, 4'd0, ROW, 1'b1}, $sformatf("ID during core reset %08h", data));
+
+    // R5: a token at every inject port, for every column, waiting before the reset ends
+    for (int i = 0; i < pe_count; i++) begin
+      flit_t token;
+      logic [2:0] col;
+      col = (i % 4 == 0) ? 3'd7 : 3'(i / 4 + i % 4);
+      token = new_token(i, 0, 8'(i), 10'(i), 0, 0, ROW, col, i % 4);
+      send_modelled(i, token);
+      token = new_token(i, 0, 8'(i), 10'(i + 64), 0, 1, (i % 2) ? ROW - 3'd1 : ROW + 3'd1, col, i % 4);
+      send_modelled(i, token);
+    end
+    for (int l = 0; l < lane_count; l++) begin
+      send_modelled(32 + l, new_token(32 + l, 0, 8'h90, 10'(l), 1, 0, ROW, l, 0));
+      send_modelled(40 + l, new_token(40 + l, 0, 8'h91, 10'(l), 1, 0, ROW, l, 3));
+    end
+    send_modelled(SRC_AXIS, new_token(SRC_AXIS, 0, 8'h92, 10'h1, 0, 0, ROW, 3'd7, 2));
+    send_modelled(SRC_AXIS, new_token(SRC_AXIS, 0, 8'h92, 10'h2, 0, 0, ROW - 3'd1, 3'd0, 2));
+    // host tokens waiting too, so m_axis is used at once
+    send_modelled(0, new_token(0, 1, 8'h93, 10'h5, 0, 0, ROW, 0, 0));
+    fork
+      begin
+        // register access raised in the first reg_clk cycle after the core leaves reset
+        @(posedge rst_n);
+        reg_access(0, A_LIMIT, '0, data, done);
+        check(done && data == 32, $sformatf("LIMIT read at core release %08h", data));
+      end
+      begin
+        cycles(20);
+        #0.23;
+        rst_n = 1;
+      end
+    join
+    drain(800, "first cycle after core reset");
+    // tokens passing the partitions are not held up by the store clear
+    check(first_link_flit > CREDIT_START && first_link_flit < 100,
+          $sformatf("first link flit %0d cycles after the core reset", first_link_flit));
+    check_credits_home("after core reset");
+    reg_read_check(A_ID, "ID");
+  endtask
+
+  // REGISTER RESET ALONE (R6)
+  task automatic run_reg_reset();
+    logic [31:0] data;
+    logic [31:0] live_before;
+    bit done;
+    int skip[$];
+    start_row();
+    wait_ready();
+    skip = {};
+    plan_random_traffic(-1, skip);
+    generate_on = 1;
+    for (int k = 0; k < 3; k++)
+      reg_read_check(A_ALLOC, "ALLOC");
+
+    for (int trial = 0; trial < 6; trial++) begin
+      logic [31:0] after;
+      int delay;
+      bit is_free;
+      is_free = trial % 2;
+      live_before = regs.live;
+      delay = trial;
+      fork
+        begin
+          reg_access(is_free, is_free ? A_FREE : A_ALLOC, {24'd0, ROW, 5'd0}, data, done);
+        end
+        begin
+          @(posedge reg_req);
+          repeat (delay) @(posedge reg_clk);
+          #1.1;
+          reg_rst_n = 0;
+          repeat (5) @(posedge reg_clk);
+          #0.7;
+          reg_rst_n = 1;
+        end
+      join
+      // a read raised in the first reg_clk cycle after release is served; the abandoned access acted at most once
+      reg_access(0, A_LIVE, '0, after, done);
+      check(done, "LIVE read right after the register reset not completed");
+      if (is_free) begin
+        check(after == live_before || after == (live_before & ~32'h1),
+              $sformatf("FREE abandoned by reset: LIVE %08h, before %08h", after, live_before));
+      end else begin
+        int index;
+        index = regs.alloc_index();
+        check(after == live_before || (index >= 0 && after == (live_before | (32'h1 << index))),
+              $sformatf("ALLOC abandoned by reset: LIVE %08h, before %08h", after, live_before));
+      end
+      regs.live = after;
+      reg_read_check(A_LIVE, "LIVE");
+      reg_read_check(A_ALLOC, "ALLOC");
+    end
+    // a request held high through a whole register reset is not served until it falls and rises again
+    @(posedge reg_clk);
+    #1.3;
+    reg_rst_n = 0;
+    #0.4;
+    reg_we = 0;
+    reg_addr = A_ALLOC;
+    reg_req = 1;
+    repeat (5) @(posedge reg_clk);
+    #0.9;
+    reg_rst_n = 1;
+    repeat (40) begin
+      @(posedge reg_clk);
+      check(!reg_ack, "a request held through the register reset was served");
+    end
+    #(DRIVE_DELAY);
+    reg_req = 0;
+    repeat (2) @(posedge reg_clk);
+    reg_read_check(A_LIVE, "LIVE");
+    reg_read_check(A_ALLOC, "ALLOC");
+    reg_read_check(A_ID, "ID");
+    generate_on = 0;
+    axis_flush_half();
+    drain(2000, "traffic across register resets");
+    check_credits_home("register resets");
+  endtask
+
+  // TOP
+  initial begin
+    errors = 0;
+    checks = 0;
+    cyc = 0;
+    since_rst = 0;
+    rst_low = 0;
+    reg_since_rst = 0;
+    // both resets fall before the first clock edge, so the synchronizers see an edge from any start state
+    rst_n = 1;
+    reg_rst_n = 1;
+    #0.02;
+    rst_n = 0;
+    reg_rst_n = 0;
+    reg_req = 0;
+    reg_we = 0;
+    reg_addr = 0;
+    reg_wdata = 0;
+    inj_valid = '0;
+    inj_data = '0;
+    ej_ready = '0;
+    inj_valid_d = '0;
+    inj_data_d = '0;
+    ej_ready_d = '0;
+    for (int d = 0; d < side_count; d++) begin
+      lin_valid[d] = '0;
+      lin_flit[d] = '0;
+      lout_credit[d] = '0;
+      lin_valid_d[d] = '0;
+      lin_flit_d[d] = '0;
+      lout_credit_d[d] = '0;
+    end
+    s_axis_tvalid = 0;
+    s_axis_tdata = '0;
+    s_axis_tkeep = '0;
+    s_axis_tlast = 0;
+    m_axis_tready = 0;
+    s_axis_tvalid_d = 0;
+    s_axis_tdata_d = '0;
+    s_axis_tkeep_d = '0;
+    s_axis_tlast_d = 0;
+    m_axis_tready_d = 0;
+    m_held = 0;
+    ej_valid_held = '0;
+    host_last_tlast = 0;
+    host_tokens = 0;
+    host_beats = 0;
+    host_single_beats = 0;
+    host_open_beats = 0;
+    measure_link_flits = 0;
+    measure_match_tokens = 0;
+    register_loop_done = 0;
+    reg_ack_before = 0;
+    reg_rst_low = 0;
+    ack_rise_time = 0;
+    for (int i = 0; i < 32; i++) begin
+      ej_last_cycle[i] = 0;
+      ej_last_latency[i] = 0;
+      ej_seq[i] = 0;
+    end
+    for (int d = 0; d < 2; d++)
+      for (int l = 0; l < 8; l++)
+        link_sent[d][l] = 0;
+    measure_link_lane = -1;
+    measure_match_port = -1;
+    measure_from = 0;
+    measure_to = 0;
+    match_tag = 0;
+    clear_traffic_plan();
+    for (int p = 0; p < 8; p++)
+      match_model[p] = new();
+    regs = new(ROW);
+    for (int s = 0; s < 64; s++)
+      serial[s] = 0;
+    foreach (words_by_kind[k])
+      words_by_kind[k] = 0;
+    set_defaults();
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    rng = new(seed);
+    $display("run %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload":   run_workload(0);
+      "stress":     run_workload(1);
+      "latency":    run_latency();
+      "rows":       run_rows();
+      "credits":    run_credits();
+      "split":      run_split();
+      "errors":     run_errors();
+      "core_reset": run_core_reset();
+      "reg_reset":  run_reg_reset();
+      default:      fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    if (checks < 20)
+      fail($sformatf("only %0d checks made", checks));
+    $display("run %s: %0d checks, %0d failures, %0d cycles", test_name, checks, errors, cyc);
+    if (errors > 0) begin
+      $display("BENCH FAIL");
+      $error("opn_row_tb failed");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
