@@ -1,0 +1,106 @@
+# MODE
+set sdc_mode func
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
+  set sdc_mode $::env(SIGNOFF_MODE)
+}
+if {$sdc_mode ni {func shift}} {
+  error "opn_part.sdc: no mode $sdc_mode"
+}
+
+# CLOCKS
+if {$sdc_mode eq "func"} {
+  set clk_period 937
+} else {
+  set clk_period 10000
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The SRAM has a typical view only, so its delays take 10% either way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# TEST CONTROLS
+if {$sdc_mode eq "func"} {
+  # Functional mode holds scan and test mode off, so the capture paths and the reset synchronizer are timed.
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+} else {
+  # Shift mode holds scan and test mode on, so the chains shift and the reset pin bypasses the synchronizer.
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+  # The tester holds the mesh reset released while the chains shift.
+  set_case_analysis 1 [get_ports rst_n]
+}
+
+# DRIVERS AND LOADS
+# Timing views of the block are written with SDC_FOR_VIEWS=1 and no drivers, because a view would count the clock
+# port's driver into every arc.
+if {!([info exists ::env(SDC_FOR_VIEWS)] && $::env(SDC_FOR_VIEWS))} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set clk_reference [at_mean_arrival clk]
+
+proc port_budget {direction percent patterns} {
+  upvar 1 clk_reference clk_reference clk_period clk_period
+  set ports [get_ports -filter "direction == $direction" $patterns]
+  set delay [expr {$percent * $clk_period / 100.0}]
+  set_${direction}_delay {*}$clk_reference -max $delay $ports
+  set_${direction}_delay {*}$clk_reference -min 0 $ports
+}
+
+# East-west links, chains and scan segments give each of the two partitions on a hop 45% of the cycle, which leaves
+# 10% for the channel (12 um at most) and the skew between them. Mesh links take the revision's 55% already.
+if {$sdc_mode eq "func"} {
+  set link_percent 55
+  set inject_percent 48
+  set pe_percent 40
+} else {
+  set link_percent 40
+  set inject_percent 40
+  set pe_percent 40
+}
+
+# NORTH AND SOUTH LINKS
+port_budget input $link_percent {nlink_* slink_*}
+port_budget output $link_percent {nlink_* slink_*}
+
+# EAST AND WEST LINKS
+port_budget input $link_percent {elink_* wlink_*}
+port_budget output $link_percent {elink_* wlink_*}
+
+# INJECT
+port_budget input $inject_percent {inj_*}
+port_budget output $pe_percent {inj_*}
+
+# EJECT
+port_budget input $pe_percent {ej_*}
+port_budget output $pe_percent {ej_*}
+
+# CONFIGURATION AND STATUS CHAINS
+port_budget input $link_percent {cfg_in_* stat_in_*}
+port_budget output $link_percent {cfg_out_* stat_out_*}
+
+# SCAN AND TEST
+port_budget input $link_percent {scan_* test_mode}
+port_budget output $link_percent {scan_* test_mode_out}
+
+# RESET
+if {$sdc_mode eq "func"} {
+  # The raw mesh reset is asynchronous. It only clears the synchronizer and passes east to the next partition,
+  # and its 200 ps are this partition's share of the row's bound of two core periods.
+  set_max_delay -ignore_clock_latency 200 -from [get_ports rst_n]
+  # No hold check on the raw reset, because its release is synchronized inside.
+  set_false_path -hold -from [get_ports rst_n]
+}
