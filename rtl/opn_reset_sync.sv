@@ -8,6 +8,8 @@ module opn_reset_sync (
 
   logic stage_q;
   logic sync_q;
+  logic test_mode_n;
+  logic bypass_n;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -19,8 +21,26 @@ module opn_reset_sync (
     end
   end
 
-  // The reset pin drives the synchronized reset directly in test mode, so the
-  // scan flops behind it see a reset that the tester controls.
-  assign rst_n_sync = test_mode ? rst_n : sync_q;
+  // TEST BYPASS
+  // In test mode the reset pin also clears the synchronized reset directly,
+  // so the tester controls the reset of the scan flops. The gate is built
+  // from kit cells so that a constant test_mode of 0 turns the OR into a
+  // constant and leaves no path from the raw reset to the logic behind it.
+  INVx1_ASAP7_75t_R u_test_mode_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  OR2x2_ASAP7_75t_R u_bypass_or (
+    .A (rst_n),
+    .B (test_mode_n),
+    .Y (bypass_n)
+  );
+
+  AND2x2_ASAP7_75t_R u_bypass_and (
+    .A (sync_q),
+    .B (bypass_n),
+    .Y (rst_n_sync)
+  );
 
 endmodule
