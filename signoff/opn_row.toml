@@ -20,6 +20,12 @@ sdc = ["constraints/opn_row.sdc"]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
 
+[[macro]]
+name = "opn_part"
+lef = "build/opn_part/views/opn_part.lef"
+gds = "build/opn_part/final/opn_part.gds"
+lib = { slow = "build/opn_part/views/opn_part_SS.lib", typical = "build/opn_part/views/opn_part_TT.lib", fast = "build/opn_part/views/opn_part_FF.lib" }
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,39 @@
+include tools/tools.mk
+include flow/synth.mk
+include flow/layout.mk
+include model/model.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_OUT ?= build/signoff
+CHECK_GROUPS ?= lock,design,bench
+
+.PHONY: all check check-function check-part-place check-early signoff signoff-part signoff-row
+
+all: opn_part_place opn_row_place
+
+# CONTINUOUS INTEGRATION
+# Function of both levels, the partition flow through global placement
+# with its floorplan check and equivalence, and the early constraint check
+# of every level.
+check: check-function check-part-place equiv-part-scan check-early
+
+check-function:
+	$(SIGNOFF) run signoff/opn_part.toml --only $(CHECK_GROUPS) --out $(SIGNOFF_OUT)/opn_part.function
+	$(SIGNOFF) run signoff/opn_row.toml --only $(CHECK_GROUPS) --out $(SIGNOFF_OUT)/opn_row.function
+
+check-part-place: opn_part_place opn_part_check
+
+check-early: opn_part_place synth-row
+	$(SIGNOFF) run signoff/opn_part.toml --early $(PART_DIR)/3_place.def --out $(SIGNOFF_OUT)/opn_part.early
+	$(SIGNOFF) run signoff/opn_row.toml --early $(ROW_SYNTH)/opn_row.v --out $(SIGNOFF_OUT)/opn_row.early
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, then the whole sign-off run of
+# the partition and of the row, one at a time.
+signoff: signoff-part signoff-row
+
+signoff-part:
+	$(SIGNOFF) run signoff/opn_part.toml --out $(SIGNOFF_OUT)/opn_part
+
+signoff-row: signoff-part
+	$(SIGNOFF) run signoff/opn_row.toml --out $(SIGNOFF_OUT)/opn_row
