@@ -20,52 +20,52 @@ carries every fix.
      - With split 0, rows 0 and 1 each allocate with quota 1 and both return ID 0. Context A's left operand waits, and context B's right operand for the same instruction pairs with it and leaves as a valid pair.
      - high
      - IDs issued by row *r* have ``ctx[7:5]`` = *r*. A row has 32 IDs, at least four per class.
-     - bench run contexts: contexts with equal class from two rows (one through a mesh link) at the same instruction never pair, and every allocation returns an ID with the row's field
+     - testbench run ``rows``: under every split, contexts with equal class from this row and another (entering through a mesh link) at the same instruction never pair, and every allocation returns an ID with the row's field
    * - R2
      - An extract-and-wait token in M0 with a bypass token behind it that goes straight to M2: both reach M2 in one cycle and one is lost in the one-port eject FIFO, or the bypass overtakes.
      - high
      - Every token passes M0, M1 and M2 in order. Bypass and out-of-range tokens only skip the bank access.
-     - bench run bypass order: a hit followed by a bypass to the same PE, in every order, and an assertion of at most one eject FIFO write a cycle
+     - testbench run ``latency``: hits and bypasses to one PE back to back in every order, with ``ej_ready`` high, random and held low, and the same-pair stall. Model ``model/match_pipe.m``: at most one word enters M2 a cycle and words keep queue order
    * - R3
      - Link inputs registered at the pin while the credit is used combinationally: a registered credit makes the round trip four or five cycles, so depth 3 carries 60 to 75% of the link. Unregistered and routed to a central router, the credit path misses the revision's 55% (394 ps) by about 80 ps.
      - high
      - Input buffers and credit registers stand against their own edge, and the link writes the buffer directly. The credit input alone is unregistered and qualifies a precomputed grant last. It is constrained at 55% from the base revision on.
-     - bench run link rate: ``link_rate_pct`` reads 100 at depth 3 and at the chosen depth, and placed and routed timing of the credit paths at 55%
+     - testbench runs ``workload`` (``link_rate_pct`` 100 at ``DEPTH`` = 6) and ``credits``, in which the testbench as receiver returns only 3 credits and then ``DEPTH``, and checks full rate in both. Model ``model/credit_link.m`` checks full rate at depth 3 and its loss with a registered credit or depth 2. Placed and routed timing of the credit paths at 55%
    * - R4
      - The reset release from one synchronizer in the west region to a register in partition 7 is a one-cycle path of about 1,050 um: about 855 ps in SLVT alone against 845 ps available, about 1,210 ps in RVT.
      - high
      - The raw ``rst_n`` passes through the partitions, and every partition and the top have their own synchronizer. Release may differ by a cycle between partitions.
-     - placed timing (recovery and removal) at both levels, and bench run core reset: the core reset alone in mid-traffic
+     - placed recovery and removal timing at both levels, and testbench run ``core_reset``: the core reset alone in mid-traffic
    * - R5
      - In the first cycle after reset a PE of partition 7 injects a token for column 7. The partition still holds the reset column of the configuration chain, routes it east, the east output never gets a credit, and the inject queue blocks for good.
      - high
      - The configuration word has a valid bit. A partition keeps ``inj_ready`` low and returns no credits until its stage holds a valid word.
-     - bench run first inject: injection in the first cycle after the core reset, at every partition
+     - testbench run ``core_reset``: a token waits at every inject port, for every column, as the core reset ends
    * - R6
      - The core reset alone while the register port runs: the core's toggle copies reset to 0, the front end's stays 1, and the core repeats the last request, so an allocation or a free acts twice. With the other parity a pending request is dropped.
      - high
      - Four-phase level handshake. Either reset clears both ends through synchronizers in their own domains, and the core acts only after it has seen the request low since its reset.
-     - bench run register resets: each reset alone with a request pending, and an access in the first cycle after each reset, and the Murphi model of the handshake
+     - testbench runs ``core_reset`` and ``reg_reset``: each reset alone with an access pending at several steps of the handshake, and an access in the first ``reg_clk`` cycle after each reset. Model ``model/reg_handshake.m``
    * - R7
      - The split changes from 1 to 2 while a left operand waits. Its right operand indexes another set, is stored, and both wait until reset. A change the other way merges classes and gives NOROOM.
      - medium
      - A SPLIT write is accepted only with no live context and every store empty (valid-entry count on the status chain). Otherwise it is refused with an error bit.
-     - bench run split: a SPLIT write with an operand waiting is refused and flagged
+     - testbench run ``split``: a SPLIT write with an operand waiting, and with a live context, is refused and flagged
    * - R8
      - One host token ends a program. The bridge waits for a second token to fill the beat, and ``m_axis_tvalid`` never rises.
      - medium
      - A beat leaves with the high lane's ``tkeep`` clear when no second token arrives in the cycle after the first.
-     - bench run host beats: an odd number of host tokens, and a single one
+     - testbench run ``errors``: a single host token, odd numbers of them, and a burst held back by ``m_axis_tready``
    * - R9
      - Partition 7's east edge is the die edge, so its east inputs cannot be tied and its scan segments cannot be turned.
      - medium
      - An east region of the top, about 10 um wide, holds the ties and the scan turn.
-     - floorplan check script, and the structure check of sign-off
+     - floorplan check script (east region width and the scan chains through the turn), and the structure check of sign-off
    * - R10
      - A one-sided clock spine through the channels to partition 7 is about 476 ps at SS and 311 ps at FF. Padding the near partitions with cells leaves about 54 ps of corner mismatch, and with the spread of port registers and the derates the skew reaches about 100 ps.
      - medium
      - Symmetric top tree: a trunk to the middle channel, then balanced binary branches with equal buffers and wire, clock wires estimated on M6 and M7.
-     - skew script on flat timing at SS and FF
+     - our own skew script on flat timing of the row at SS and FF, not yet run
 
 The review also recomputed these and found them to close: the partition area
 (51.8% at the estimate), the top area (44% of 40 x 92 um), the pins of every

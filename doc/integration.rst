@@ -2,8 +2,10 @@
 Integration notes
 =================
 
-A row of the operand network is a strip of about 1,112 x 92 um (plan
-estimate) between two PE rows. Its north edge faces the PE row whose results
+A row of the operand network is a strip about 12 times as long as it is
+high, between two PE rows. The floorplan scripts set its outline from the
+synthesized area (the plan estimated 1,112 x 92 um, and the synthesized row is
+smaller). Its north edge faces the PE row whose results
 it takes, and its south edge faces the PE row that receives its operand
 pairs. The accelerator stacks eight such rows, each between two PE rows, and
 the mesh links of neighbouring rows cross the PE row between them.
@@ -15,10 +17,11 @@ Placement
   northmost.
 * The row is placed with its west end, which holds the AXI4-Stream ports, the
   register port, clocks, resets and scan, at the west end of the PE rows.
-* Partitions sit at a pitch of 134 um (124 um and a 10 um channel), starting
-  40 um from the west end. Each serves four PEs above and four below, so the
-  PEs are expected at a pitch of about 33.5 um. PE *p* (0 to 31, west to east)
-  injects on lane *p* and receives on eject lane *p*.
+* Partitions sit at a pitch of one partition width and a 10.368 um channel,
+  starting 40.176 um from the west end, and a 10.368 um east region closes the
+  strip. Each serves four PEs above and four below, so the PEs are expected at
+  a quarter of that pitch (about 33.5 um at the plan's outline). PE *p* (0 to
+  31, west to east) injects on lane *p* and receives on eject lane *p*.
 * The south links of row *r* connect to the north links of row *r* + 1, lane
   by lane: ``slink_out_*`` to ``nlink_in_*`` and ``nlink_in_credit`` back to
   ``slink_out_credit``, and the same the other way.
@@ -72,15 +75,19 @@ Clocks and resets
   runs on it.
 * In scan shift both clocks run at 100 MHz.
 * ``rst_n`` is the mesh-wide core reset, shared with the other rows and the
-  PEs, and connected raw. It is asserted asynchronously for at least four
-  ``clk`` cycles with the clock running. The row synchronizes it in the top and
-  in every partition.
+  PEs, and connected raw. Both ends of every link must be reset together. The
+  row synchronizes it in the top and in every partition.
 * ``reg_rst_n`` resets the register port front end alone. It is meant to be
-  shared with the register requester.
+  shared with the register requester, which keeps ``reg_req`` low in at least
+  one ``reg_clk`` cycle of the reset.
+* ``clk`` must run during reset and be at least as fast as ``reg_clk``. Each
+  reset must be asserted across at least one rising edge of ``clk`` and one
+  of ``reg_clk``.
 
 After ``rst_n`` is released, the row needs a few cycles before ``inj_ready``
-rises, 16 cycles before its links return credits, and about 256 more before
-its matching units take tokens. Tokens offered earlier wait at their source.
+rises, 16 cycles before its links return credits, and 256 cycles of store
+clear before its matching units take tokens. Tokens offered earlier wait at
+their source.
 
 Strap
 =====
@@ -101,8 +108,8 @@ chains       hookup
 ===========  =====================================================================
 
 ``scan_en`` and ``test_mode`` are 1 in shift and 0 in functional mode. With
-``test_mode`` set, the reset synchronizers pass ``rst_n`` and ``reg_rst_n``
-straight through, so the tester controls reset. Every clock gate is open
+``test_mode`` set, ``rst_n`` and ``reg_rst_n`` also clear the synchronized
+resets directly, so the tester controls reset. Every clock gate is open
 while ``scan_en`` is 1. The scan ports have 40% of 10 ns outside. Chain
 lengths follow from synthesis.
 

@@ -5,7 +5,8 @@ Chinchilla-OPN ports and registers
 A row is seen through its PE ports, its mesh links to the rows above and
 below, an AXI4-Stream pair at its west end, a register port, and its clock,
 reset and test pins. Every port of the core domain is timed on ``clk``, and
-every output of the core comes from a register.
+every output of the core comes from a register (``inj_ready`` is also gated
+with the reset).
 
 Ports of ``opn_row``
 ====================
@@ -65,6 +66,11 @@ port                  dir  width    edge                  clock    budget (base,
 ``reg_ack``           out  1        west                  reg_clk  35%
 ====================  ===  =======  ====================  =======  ===========================================
 
+Two inputs are not read by design. ``s_axis_tlast`` is ignored, because
+packet boundaries carry no meaning for tokens. ``reg_wdata[31:16]`` is not
+captured, because no register has writable bits above 15. Both are still
+timed with their port group.
+
 
 Ports of ``opn_part``
 =====================
@@ -119,7 +125,6 @@ port                  dir  width   edge          clock   budget (base, revision)
 ``stat_out_clash``    out  16      west          clk     55%
 ====================  ===  ======  ============  ======  =================================================
 
-
 Handshakes
 ==========
 
@@ -131,10 +136,16 @@ place at a rising edge of ``clk`` where both are high. The sender raises valid
 without waiting for ready, and holds valid and data until the transfer. Ready
 may change at any time.
 
-* ``inj_ready`` is high when the inject FIFO has room, the partition is out of
-  reset and its configuration word is valid.
-* ``ej_valid`` is high while the eject FIFO of that PE holds a word.
-* ``s_axis_tready`` is high when the input bridge has room for a whole beat.
+* ``inj_ready`` comes from a register. In cycle *t* + 1 it is high when the
+  partition's configuration word was valid in cycle *t* and the inject FIFO
+  has a free slot after cycle *t* (a dequeue in cycle *t* frees one). It is
+  also gated with the partition's synchronized reset, so it falls as soon as
+  ``rst_n`` falls, without waiting for an edge, and a push in the cycle in
+  which the reset asserts is never accepted. It rises 2 cycles after
+  ``cfg_in_valid`` is high at the partition.
+* ``ej_valid`` is high while the eject FIFO of that PE holds a word. It rises
+  3 cycles after the token leaves the matching unit's input queue when the
+  FIFO was empty.
 * ``m_axis_tdata``, ``m_axis_tkeep`` and ``m_axis_tlast`` are stable while
   ``m_axis_tvalid`` waits for ``m_axis_tready``.
 
@@ -144,52 +155,114 @@ Mesh links
 A link carries one flit per cycle each way under credits.
 
 * The sender drives ``*_out_flit`` and ``*_out_valid`` from its output
-  register, for one cycle per flit.
+  register, for one cycle per flit. It sends in a cycle in which its counter
+  is above zero or ``*_out_credit`` is high. The counter starts at 0 after
+  reset, changes by the credit received less the flit sent, and never exceeds
+  ``DEPTH``.
 * The receiver writes every flit with valid high into its input buffer at the
-  end of that cycle, and pulses ``*_in_credit`` for one cycle for each flit it
-  removes from the buffer. At most one credit is returned a cycle.
-* The sender's counter starts at 0 after reset and never exceeds ``DEPTH``. A
-  flit may be sent when the counter is above zero or ``*_out_credit`` is high
-  in the same cycle.
-* After reset the receiver returns ``DEPTH`` credits in consecutive cycles,
-  starting 16 cycles after its own reset releases and once its configuration
-  word is valid.
+  end of that cycle. It raises ``*_in_credit`` for one cycle in the cycle
+  after each dequeue, so a credit comes back 3 cycles after the send at the
+  earliest and can be used in that cycle. At most one credit is returned a
+  cycle.
+* A flit on an input link in cycle *t* is on an output link in cycle *t* + 2
+  when nothing blocks it.
+
+Start credits follow each reset. Cycle 0 is the first cycle in which the
+partition's synchronized reset is released, two ``clk`` edges after
+``rst_n`` rises. Let *v* be the first cycle in which its configuration stage
+holds a valid word, the cycle after ``cfg_in_valid`` is high at its pin. The
+receiver returns ``DEPTH`` start credits in consecutive cycles from cycle
+max(16, *v* + 2). A start credit that falls in the cycle of a dequeue credit
+waits one cycle. In the row every configuration word is valid within about
+ten cycles of the release, so the start credits of the links begin at cycle
+16.
 
 A flit sent without a credit breaks the protocol, and the outcome is not
-defined. The sender in the east region of the row (partition 7's east inputs)
-is tied to flit 0, valid 0 and credit 0.
+defined. The two ends of a link must be reset together, as ``rst_n`` does
+across the mesh. The sender in the east region of the row (partition 7's east
+inputs) is tied to flit 0, valid 0 and credit 0.
 
-AXI4-Stream
------------
+AXI4-Stream input
+-----------------
 
-On the input, lane 0 (``tdata[63:0]``, ``tkeep[7:0]``) enters the mesh before
-lane 1 (``tdata[127:64]``, ``tkeep[15:8]``). A lane is used when its eight
-``tkeep`` bits are all set, skipped when they are all clear, and dropped when
-some but not all are set, which sets STATUS.axis_keep_error. ``s_axis_tlast``
-is ignored.
+Lane 0 (``tdata[63:0]``, ``tkeep[7:0]``) enters the mesh before lane 1
+(``tdata[127:64]``, ``tkeep[15:8]``).
 
-On the output, each beat carries one or two host tokens, the earlier in
-lane 0. ``tkeep[7:0]`` is all set on every beat. ``tkeep[15:8]`` is all set
-when lane 1 holds a token, and otherwise clear with zero data in lane 1. A
-second token goes into lane 1 only if it reaches the bridge in the cycle after
-the first. ``m_axis_tlast`` is 1 when no further host token waits in the
-bridge as the beat is formed.
+* ``s_axis_tready`` comes from a register. It is high when fewer than two
+  beats will be held after the current cycle. It is low during the core reset
+  and rises at the first edge after the release.
+* A lane is used when its eight ``tkeep`` bits are all set. A lane with some
+  but not all set is dropped, and STATUS.axis_keep_error is set 2 cycles after
+  the beat is accepted. A beat with ``tkeep`` 0 is accepted and dropped with
+  no error.
+* The bridge sends the tokens to partition 0's west input one a cycle, lane 0
+  first, under credits. Its counter resets to 0. The first token is on the
+  link in the cycle after the edge that accepts its beat.
+* With two-lane beats at full rate, ``s_axis_tready`` is high every other
+  cycle.
+
+AXI4-Stream output
+------------------
+
+The output bridge is a receiver of partition 0's west output with a buffer
+of ``DEPTH`` entries. It returns ``DEPTH`` start credits one a cycle from
+cycle ``CREDIT_START`` after the top's reset is released, then one for each
+token it takes from the buffer.
+
+* A host token written into the buffer at edge *t* is staged at edge
+  *t* + 1 as lane 0 of a beat.
+* The beat closes at edge *t* + 2, or later while the spare register is
+  full. If the buffer then holds a token, at the earliest the one on the
+  link in the cycle after the first, it goes into lane 1 and ``tkeep`` is
+  0xFFFF. Otherwise the beat leaves alone with ``tkeep`` 0x00FF and
+  ``tdata[127:64]`` 0.
+* ``m_axis_tvalid`` rises 3 cycles after the first token was on the link,
+  when the output register is free.
+* ``m_axis_tlast`` is 1 when, in the cycle the beat closes, the buffer holds
+  no other token and none is arriving.
+* Under backpressure one more beat can form in the spare register.
+
+A host token that enters from ``s_axis`` is routed west by partition 0 and
+comes straight back out of ``m_axis``.
 
 Register port
 -------------
 
 The register port runs on ``reg_clk`` with a four-phase handshake.
+``reg_addr`` is a word address.
 
 #. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
    stable, and holds them until ``reg_ack`` rises.
 #. The port raises ``reg_ack``. For a read, ``reg_rdata`` is valid while
    ``reg_ack`` is high. For a write it reads 0.
 #. The host lowers ``reg_req``.
-#. The port lowers ``reg_ack``. The next request may then be raised.
+#. The port lowers ``reg_ack`` at the first edge that samples ``reg_req`` low.
+   A new request can be captured at the next edge.
 
-``reg_addr`` is a word address. The latency is not fixed. The ID register is
-answered in the ``reg_clk`` domain, and every other address crosses to the
-core and back through two-stage synchronizers.
+The front end takes a request at a ``reg_clk`` edge that samples ``reg_req``
+high, provided it has seen ``reg_req`` low at some edge during or since its
+own reset. It captures ``reg_we``, ``reg_addr`` and ``reg_wdata[15:0]`` at that
+edge.
+
+* The ID register (address 0) is answered at once. ``reg_ack`` rises at the
+  capturing edge, whether the core is in reset or not.
+* For every other address the front end raises its request to the core at the
+  next edge, once it sees the core out of reset and the core's acknowledge
+  low. The core synchronizes the request in 2 ``clk`` edges, captures the
+  command at the next and executes it at the one after. Plain registers
+  answer at the execute edge, FREE one ``clk`` later and ALLOC three later
+  (search, pick, commit). The answer returns through 2 ``reg_clk`` flops, and
+  ``reg_ack`` and ``reg_rdata`` are loaded at the next edge.
+* Measured with a 5 ns ``reg_clk`` and a 937 ps ``clk``, ``reg_ack`` rises at
+  the 4th ``reg_clk`` edge after the capturing edge for reads and FREE, and at
+  the 5th for ALLOC. A write to any other register takes as long as a read.
+  Other phase relations can add one edge.
+* A request that follows at once waits until the front end sees the core's
+  acknowledge low, about 2 ``reg_clk`` cycles.
+* ``reg_rdata`` keeps its value after ``reg_ack`` falls, and is 0 after a
+  register port reset.
+* If the host lowers ``reg_req`` before ``reg_ack`` rises, the access still
+  completes inside the row, but no ``reg_ack`` is raised.
 
 Configuration and status chains
 -------------------------------
@@ -205,7 +278,8 @@ Registers
 
 Addresses are 32-bit words. Reserved bits read 0 and ignore writes. Addresses
 not listed read 0, ignore writes, and are acknowledged like core registers.
-Writes to read-only registers are ignored.
+Writes to read-only registers, ALLOC included, are ignored, and a read of FREE
+returns 0. A write to ID is ignored and returns 0.
 
 =======  ==========  ==============  ===========  ==================================
 address  name        access          clock        purpose
@@ -232,7 +306,7 @@ ID          31:16  id               0x0C4E           constant
 ID          15:8   version          0x01             constant
 ID          7:4    (zero)           0
 ID          3:1    row              ``row_id``       the strap
-ID          0      core_reset       1 in core reset  ``rst_n`` seen in the ``reg_clk`` domain
+ID          0      core_reset       1 in core reset  1 from the assertion of ``rst_n`` until 2 ``reg_clk`` edges after it rises
 SPLIT       1:0    split            0                write refused unless the row has no live context and ENTRIES is 0
 STATUS      0      split_refused    0                a SPLIT write was refused
 STATUS      1      free_error       0                a FREE named another row or an ID not live
@@ -240,8 +314,8 @@ STATUS      2      axis_keep_error  0                an input lane had some but 
 LIMIT       5:0    limit            32               an allocation fails when this many contexts are live
 CLASS_MASK  7:0    mask             0xFF             bit *c* permits class *c*
 QUOTA       15:0   quota            0xAAAA           bits [2c+1:2c] hold the quota of class *c* (reset 2 each)
-ALLOC       31     fail                              set when no ID could be allocated, with bits [7:0] at 0
-ALLOC       7:0    id                                {``row_id``, index}, now live
+ALLOC       31     fail                              set when no ID could be allocated
+ALLOC       7:0    id                                {``row_id``, index}, now live, 0 on a failure
 FREE        7:0    id                                ID to free
 LIVE        31:0   live             0                bit *i* set while index *i* is live
 ENTRIES     13:0   entries          0                valid entries over the row's eight stores
@@ -250,22 +324,28 @@ CLASH       15:0   clash            0                wrapping count over the row
 ==========  =====  ===============  ===============  =================================================================
 
 
-With the split *s*, the class of an ID is ``index[s-1:0]``. Only classes 0 to
-2^s - 1 exist, and the mask and quota bits of the other classes have no
-effect. An allocation returns the lowest free index whose class is permitted
-and below its quota, while the number of live contexts is below LIMIT. A
-LIMIT above 32 acts as 32. A lower LIMIT, mask or quota written while
-contexts are live makes later allocations fail until enough are freed, and
-frees nothing.
+An ALLOC read returns {fail, 23 zero bits, ID}, so a failure reads
+0x8000_0000. With the split *s*, the class of an ID is ``index[s-1:0]``.
+Only classes 0 to 2^s - 1 exist, and the mask and quota bits of the other
+classes have no effect. An allocation returns the lowest free index whose
+class is permitted and below its quota, while the number of live contexts is
+below LIMIT. A LIMIT above 32 acts as 32. The live count of each class is
+2 bits. A lower LIMIT, mask or quota written while contexts are live frees
+nothing. It makes later allocations fail, and a quota below the current count
+closes its class, until frees bring the count down.
 
-ENTRIES, NOROOM and CLASH come through the status chain and lag the stores by
-up to nine cycles. The counts cannot be cleared except by a core reset.
+A SPLIT write is checked at the cycle in which the core executes it, against
+the live count and against ENTRIES from partition 0's registered status
+output. ENTRIES, NOROOM and CLASH come through the status chain and lag the
+stores by up to nine cycles. The counts cannot be cleared except by a core
+reset.
 
 Resets at the ports
 ===================
 
-A reset is held for at least four cycles of its clock, with the clock running.
-The tables give what each port does.
+``clk`` must run during reset and be at least as fast as ``reg_clk``. Each
+reset must be asserted across at least one rising edge of ``clk`` and one of
+``reg_clk``. The tables give what each port does.
 
 Core reset (``rst_n``) alone:
 
@@ -276,17 +356,17 @@ Core reset (``rst_n``) alone:
      - during the reset
      - after the release
    * - ``inj_ready``
-     - 0
-     - 0 until the partition's configuration word is valid (a few cycles), then high while the FIFO has room
+     - 0, falling as soon as ``rst_n`` falls
+     - 0 until the partition's configuration word is valid, then high while the FIFO has room
    * - ``ej_valid``
      - 0
      - 0 until a word arrives, with ``seq`` starting at 0
    * - link ``*_out_valid``
      - 0
-     - 0 until the neighbour returns credits, 16 or more cycles after its release
+     - 0 until the neighbour returns credits, from its cycle 16
    * - link ``*_in_credit``
      - 0
-     - ``DEPTH`` pulses in consecutive cycles, from 16 cycles after the release, once the configuration word is valid
+     - start credits as given under Mesh links
    * - link ``*_in_valid``
      - flits are not written
      - accepted under credits
@@ -295,19 +375,27 @@ Core reset (``rst_n``) alone:
      - counted
    * - local output to the matching unit
      - no credits
-     - credits only after the 256-cycle store clear, so tokens for the local PEs wait in the router
+     - start credits after the store clear, one a cycle after edges 256 to 261 (edge 0 is the first with the partition's reset released), so tokens for the local PEs wait in the router
    * - ``s_axis_tready``
      - 0
-     - high once the bridge has room for a beat, and tokens wait in the bridge until partition 0 returns credits
+     - rises at the first edge after the release, and tokens wait in the bridge until partition 0 returns credits
    * - ``m_axis_tvalid``
      - 0
      - 0 until a host token arrives
    * - register port, ID
      - answered, bit 0 = 1
-     - answered, bit 0 = 0 once the release is seen in the ``reg_clk`` domain
+     - answered, bit 0 = 0 from the second ``reg_clk`` edge after ``rst_n`` rises
    * - register port, other addresses
      - held without ``reg_ack``
-     - the held access is served once, on the reset state of the core
+     - issued once the front end sees the core out of reset, and served once on the reset state of the core
+
+An access that the front end had issued before the core reset but whose
+acknowledge it had not yet seen is dropped and issued again, and the reset
+core serves it (an ALLOC then returns index 0). An access whose acknowledge
+the front end had already seen returns the answer from before the reset,
+although the reset clears its effect. Such a ``reg_ack`` can rise up to two
+``reg_clk`` edges after ``rst_n`` falls. Every host access gets exactly one
+``reg_ack``.
 
 Register port reset (``reg_rst_n``) alone:
 
@@ -318,8 +406,8 @@ Register port reset (``reg_rst_n``) alone:
      - during the reset
      - after the release
    * - ``reg_ack``
-     - 0, a handshake in progress is abandoned
-     - normal, and a request raised in the first ``reg_clk`` cycle after the release is served
+     - 0, the pending access gets no ``reg_ack``
+     - normal, and a request raised in the first ``reg_clk`` cycle after the release is served if ``reg_req`` was low in a cycle of the reset
    * - ``reg_rdata``
      - 0
      - normal
@@ -327,15 +415,16 @@ Register port reset (``reg_rst_n``) alone:
      - unaffected
      - unaffected
 
-The core drops its side of an abandoned handshake and does not act on it
-again. The front end serves a request only once it has sampled ``reg_req`` low
-during or after its reset. A requester reset with ``reg_rst_n`` lowers its
-request, and its first request after the release is served, even one raised
-in the first ``reg_clk`` cycle. A request held high through the whole reset is
-not served, and no ``reg_ack`` follows, until ``reg_req`` falls and rises
-again. An abandoned access may or may not have reached the core, so software
-that resets the register port alone reads LIVE before it allocates or frees
-again.
+The core drops its acknowledge through its own synchronizer and does not act
+on the abandoned request again. If it had already captured the command, the
+command completes (an ALLOC commits, a FREE frees), otherwise nothing
+happens, so the access takes effect once or not at all. Core registers are
+unaffected. A requester reset with ``reg_rst_n`` lowers its request, and its
+first request after the release is served, even one raised in the first
+``reg_clk`` cycle. A request held high through the whole reset is not served,
+and no ``reg_ack`` follows, until ``reg_req`` falls and rises again. Software
+that resets the register port alone reads LIVE to recover a lost ALLOC before
+it allocates or frees again.
 
 Where requests meet
 ===================
@@ -383,10 +472,14 @@ Router
 ------
 
 * When several inputs want one output in a cycle, the round-robin arbiter of
-  that output chooses. The order between inputs is free, and the order within
-  one input is kept.
-* Among the four inject FIFOs of a partition, a round-robin stage chooses. A
-  loser keeps its turn until it is granted with a credit.
+  that output chooses, in the order local, north, south, east, west, with the
+  local input first after reset. Priority moves to the port after the one
+  served only when the granted flit is sent. The order within one input is
+  kept.
+* Among the four inject FIFOs of a partition, a round-robin stage chooses, in
+  the order 0 to 3 with FIFO 0 first after reset. It moves on only when the
+  local input dequeues and does not look at credits, so a FIFO whose output
+  has no credit holds the other three until it is served.
 
 Register port and allocator
 ---------------------------
@@ -427,8 +520,9 @@ Reset and start
 ---------------
 
 * Credit counters are 0 after reset, and no flit moves before the first
-  credit. Credits start 16 cycles after the receiver's release, which is later
-  than any sender's release, so none is lost.
+  credit. Start credits begin no earlier than cycle 16 after the receiver's
+  release, which is later than any sender's release, so none is lost. A start
+  credit and a dequeue credit never share a cycle on the wire.
 * A PE that raises ``inj_valid`` in the first cycle after reset sees
   ``inj_ready`` low. The token waits at the PE and is taken once the
   partition's configuration word is valid, so it is routed with the real row

@@ -39,9 +39,9 @@ column from the configuration chain, so the top instantiates it with no
 parameter.
 
 The buffer depth ``DEPTH`` (input buffers, inject FIFOs and the matching input
-queue) is planned at 4. It may be set between 3 and 6 after the first
-synthesis to bring the row nearest 205,000 cells, and every depth from 3 keeps
-full link rate.
+queue) is 6. The plan allowed 3 to 6 and left the choice to the first
+synthesis, which set the depth that brings the row nearest 205,000 cells (see
+Sizes after synthesis). Every depth from 3 keeps full link rate.
 
 Tokens
 ======
@@ -92,7 +92,9 @@ that a correct program never meets this case.
 Eject word
 ----------
 
-Every token that reaches a matching unit leaves it as one 96-bit eject word.
+A token that reaches a matching unit leaves it in one 96-bit eject word. A
+token that is stored produces no word of its own and leaves later in the word
+of the token that finds it.
 
 =====  =======  =============================================================
 bits   field    meaning
@@ -174,14 +176,29 @@ A hop takes two cycles.
 #. Link. The output register drives the pins, the channel and the input buffer
    of the neighbour, which writes at the end of the cycle.
 
+A flit that is on an input link in cycle *t*, or that an inject port accepts
+in cycle *t*, is on the output pins in cycle *t* + 2 when nothing blocks it.
+
 Every mesh input buffer sits against its own edge, together with its credit
 register, and the link writes it directly. The buffer is the pin register.
 Every output register sits against the edge of its output, with its arbiter.
+Flit data and buffer entries have no reset.
 
-The allocator is separable. An input stage picks one of the four inject FIFOs
-by round robin as the head of the local input. Then one round-robin arbiter
-per output chooses among the five inputs. A pointer advances only on a
-qualified grant, so an input that loses for lack of a credit keeps its turn.
+Arbitration
+-----------
+
+The allocator is separable.
+
+* The input stage picks one of the four inject FIFOs as the head of the local
+  input. It takes them in the order 0, 1, 2, 3 by round robin, starting with
+  FIFO 0 after reset, and moves on only when the local input dequeues. It does
+  not look at credits, so a FIFO whose output has no credit holds the local
+  input until it is served. The four inject FIFOs share one flit a cycle.
+* Each output then chooses among its five inputs by round robin in the order
+  local, north, south, east, west (ports 0 to 4). The local input has
+  priority after reset. After a grant whose flit is sent, priority moves to
+  the port after the one served. A grant that finds no credit moves nothing,
+  so an input that loses for lack of a credit keeps its turn.
 
 The local output feeds the input queue of the matching unit (depth
 ``DEPTH``) under the same credit protocol as a link.
@@ -190,21 +207,31 @@ Credit protocol
 ---------------
 
 Each output keeps a credit counter of the free slots in the buffer it feeds.
-The counter resets to 0. A receiver returns one credit for every flit it
-dequeues, as a one-cycle pulse from a register.
+The counter resets to 0. A receiver writes a flit at the end of the cycle in
+which it is on the link, dequeues it at the earliest in the next cycle, and
+raises its credit output, from a register, in the cycle after the dequeue.
+The credit wire carries at most one credit a cycle.
 
 The credit input is the one link input that is not registered at the pin. The
 arbiters work from registered requests and registered counts. The incoming
 credit only qualifies the precomputed grant, last, on the output register's
-enable and on the input's dequeue. A send is allowed when the count is above
-zero or a credit arrives in the same cycle.
+enable and on the input's dequeue. An output sends in a cycle in which its
+arbiter grants and either the count is above zero or a credit arrives. The
+count then changes by the credit received less the flit sent.
 
-After reset a receiver returns its ``DEPTH`` credits, one a cycle. It starts
-``CREDIT_START`` (16) cycles after its own reset releases, and only once its
-configuration stage holds a valid word. The matching unit also waits for the
-end of its store clear. Release can differ by a cycle or two between
-partitions, because each has its own synchronizer, and the 16 cycles make sure
-that the sender's counter is out of reset before the first credit arrives.
+After reset a receiver returns its ``DEPTH`` start credits, one a cycle.
+They begin no earlier than ``CREDIT_START`` (16) cycles after its own
+synchronized reset releases and no earlier than two cycles after its
+configuration stage first holds a valid word. The matching unit also waits
+for the end of its store clear. A start credit that falls in the cycle of a
+dequeue credit waits one cycle, because the wire carries one credit a cycle.
+The exact cycles are given in ``interface.rst``.
+
+``rst_n`` is mesh-wide, so the two ends of a link are always reset together,
+and their synchronizers may release a cycle apart. The protocol model showed
+that a receiver reset alone would return its start credits a second time to a
+sender that still counts the old ones. The 16 cycles make sure that the
+sender's counter is out of reset before the first credit arrives.
 
 Credit loop
 -----------
@@ -223,7 +250,8 @@ cycle    event
 
 The slot used in cycle *t* is usable again in cycle *t* + 3. The loop is three
 cycles, so three credits carry one flit per cycle and a depth of 3 gives full
-link rate. With ``DEPTH`` = 4, one slot is spare for a stall downstream.
+link rate, while depth 2 does not. With ``DEPTH`` = 6, three slots are spare
+for stalls downstream.
 
 Registering the credit at A's pin would make the loop four cycles, and depth 3
 would then carry only 75% of the link. This is why the credit input stays
@@ -269,90 +297,115 @@ single-port and a lookup reads in one cycle and writes in the next. Tokens
 alternate pairs through ``instr[0]``, so the unit takes one token per cycle
 when consecutive lookups hit different pairs.
 
-=====  ==========================================================================
-cycle  work
-=====  ==========================================================================
-M0     the token leaves the input queue, its bank pair and set are computed, and a lookup reads both ways of the pair
-M1     the tags are compared with the read data, the store is written, the eject word is formed and the counters are updated
-M2     the word is written into the eject FIFO of ``dst_pe``
-M3     the eject port is valid
-=====  ==========================================================================
+Take *t* as the cycle in which a token leaves the input queue. A token whose
+``in_valid`` is high in cycle *t* - 1 can be the head of the queue in cycle
+*t* at the earliest.
+
+===========  ==========================================================================
+cycle        work
+===========  ==========================================================================
+M0, *t*      the token leaves the queue, its bank pair and set are computed, a lookup reads both ways of the pair, and the dequeue credit is set for cycle *t* + 1
+M1, *t* + 1  the tags are compared with the read data, the eject word is formed, and the one write of the store happens at the end of the cycle
+M2, *t* + 2  the word is written into the eject FIFO of ``dst_pe`` and the counters are updated, both at the end of the cycle
+*t* + 3      ``ej_valid`` rises if the FIFO was empty, and the counters show the token
+===========  ==========================================================================
+
+A word is therefore on the eject port 3 cycles after its token left the queue
+and 4 cycles after the token was on the router's local output. A token that
+finds its partner leaves within the five cycles required. From an inject pin
+of the same partition the pair is valid 6 cycles later (the 2-cycle hop, then
+4).
 
 A lookup is an extract-and-wait token in range. In M1 it compares valid,
 ``ctx`` and all ten bits of ``instr`` on both ways:
 
-* A hit with the other side gives PAIR, and the hit way is invalidated.
-* A hit with the same side gives CLASH, the hit way is invalidated and the
-  clash is counted.
-* A miss with a free way stores the token (way 0 preferred), and no word
-  leaves.
-* A miss with both ways held gives NOROOM, which is counted, and nothing is
-  written.
+* A hit with the other side gives PAIR, and the hit way is written invalid.
+* A hit with the same side gives CLASH, and the hit way is written invalid.
+* A miss with a free way stores the token in way 0 if way 0 is invalid, else
+  in way 1, and no word leaves.
+* A miss with both ways held gives NOROOM, and nothing is written.
 
 Every token passes M0, M1 and M2 in order, one stage a cycle. Bypass and
 out-of-range tokens only skip the bank access. No two words reach the eject
 FIFOs in one cycle, and words leave in the order their tokens left the queue.
-A token that finds its partner is at the eject port three cycles after it
-leaves the input queue, within the five cycles required.
 
 The write in M1 uses the read data of the same cycle: macro clock to output,
-compare, then write enable and data back to the macro pins. The compare logic
-therefore sits in the pin channel of its pair. The macros need hold buffers on
-their inputs, and these go on the branches from registers, never after the
-merge with the read data.
+compare, then write enable and data back to the macro pins. Only the write
+enable and the stored valid bit depend on the read data. The compare logic
+sits in the pin channel of its pair. The macros need hold buffers on their
+inputs, and these go on the branches from registers, never after the merge
+with the read data.
 
-Same-pair stall
----------------
+Dequeue rule
+------------
 
-A lookup for the pair that a lookup used in the previous cycle waits one
-cycle, and the queue behind it waits with it. It then reads after the first
-token's write, so no forwarding is needed. Bypass and out-of-range tokens
-never stall for a pair.
+The head of the input queue leaves in a cycle only when all of these hold:
 
-Eject reservation
------------------
+* The eject FIFO of its ``dst_pe`` has room. The words it holds at the start
+  of the cycle, plus a token for that PE in M1, plus a word for that PE in M2,
+  must be fewer than 2. A word that the PE takes in the same cycle does not
+  count as room, and a token in M1 counts even if it will be stored.
+* It is not held by the same-pair stall. A lookup whose bank pair
+  (``instr[0]``) is that of the lookup now in M1 waits one cycle, and every
+  token behind it waits too. It then reads after the first token's write, so
+  no forwarding is needed. Bypass and out-of-range tokens never stall and
+  never cause a stall.
 
-A token leaves the input queue only if the eject FIFO of its ``dst_pe`` has a
-free slot, counting the words for that PE already in M1 and M2. The FIFO is
-two deep.
+With this rule an eject FIFO is never written while full. The matching model
+found both conditions to be needed.
 
-This rule has a limitation. One PE with ``ej_ready`` held high receives at
-most one word every two cycles: two words are in flight, and the next token
-for that PE may leave only when the first has left the FIFO. The unit still
-absorbs one token a cycle when ``dst_pe`` rotates over the four PEs.
+The rule has two limitations.
+
+* One PE with ``ej_ready`` held high receives at most one word every two
+  cycles, because two words are in flight and the next token for that PE may
+  leave only when the first has left the FIFO. The unit still absorbs one
+  token a cycle when ``dst_pe`` rotates over the four PEs.
+* A PE that holds ``ej_ready`` low stops the whole queue once its FIFO is
+  full, then the router's local output and the mesh behind it.
 
 Clear after reset
 -----------------
 
-After reset the unit writes every entry invalid, all four macros together,
-over 256 cycles. Only then does it return its input queue credits. Tokens for
-the local matching unit wait in the router meanwhile, and tokens passing
-through the partition are not held up.
+After reset the unit writes every entry invalid, all four macros together.
+Counting the first rising edge with the synchronized reset high as edge 0, it
+writes set *k* of all four macros at edge *k* (*k* = 0 to 255). Set 0 is also
+written during the reset. The clear is longer than ``CREDIT_START``.
+
+Only then does the unit return its ``DEPTH`` start credits. With its
+configuration word already valid, they leave one a cycle after edges 256 to
+261. If the word becomes valid later, they begin in the cycle after the edge
+that samples it. A dequeue credit has priority, and a start credit that meets
+one waits a cycle. Tokens for the local matching unit wait in the router
+meanwhile, and tokens passing through the partition are not held up.
 
 Counters
 --------
 
 The unit keeps three registered counters, which the status chain sums over the
-row.
+row. They reset to 0, change at the end of M2, and show the token from
+*t* + 3.
 
-* valid entries, 0 to 1,024, up by one on a store and down by one on a hit or
-  a clash
-* NOROOM events, 16 bits, wrapping
-* CLASH events, 16 bits, wrapping
+* valid entries, 11 bits, up by one on a store and down by one on a PAIR or a
+  CLASH, never wrapping (0 to 1,024)
+* NOROOM events, 16 bits, wrapping, counting out-of-range lookups and lookups
+  that find both ways held
+* CLASH events, 16 bits, wrapping, counting CLASH words
 
 Eject stage
 ===========
 
 Each south PE has a two-entry FIFO. ``ej_data`` and ``ej_valid`` come from
-registers. A word stays on the port until the PE takes it with ``ej_ready``,
-and ``seq`` is its count on that port.
+registers. A word stays on the port until the PE takes it with ``ej_ready``.
+``seq`` is the count of earlier words on that port, modulo 32, assigned when
+the word is written into the FIFO. A store produces no word.
 
 Configuration and status chains
 ===============================
 
 The configuration chain runs west to east, one register stage per partition.
 Its word is valid, row (3 bits), column (3 bits) and split (2 bits). The head
-in the top drives valid, ``row_id``, column 0 and the SPLIT register. Each
+in the top drives valid (from a register that is 0 in reset and 1 after),
+``row_id``, column 0 and the SPLIT register. Each
 stage registers its input, uses the registered word as its own configuration,
 and passes it east with the column incremented by one.
 
@@ -385,9 +438,11 @@ credits, one token per cycle, and ``s_axis_tready`` comes from a register.
 The output bridge packs the host tokens leaving partition 0's west output.
 The first token of a beat goes into lane 0. If a second token arrives in the
 next cycle it goes into lane 1, otherwise the beat leaves with
-``tkeep[15:8]`` = 0 and zero data in lane 1. ``m_axis_tlast`` is 1 when no
-token waits behind the beat. The outputs come from registers. The bridge's
-buffer returns credits to partition 0 like any receiver.
+``tkeep[15:8]`` = 0 and zero data in lane 1. ``m_axis_tlast`` is 1 when, as
+the beat closes, no other token is in the bridge or arriving. The outputs come
+from registers. The bridge's buffer (``DEPTH`` entries) returns credits to
+partition 0 like any receiver. The cycle of each step is given in
+``interface.rst``.
 
 Context allocator
 -----------------
@@ -430,18 +485,54 @@ Register port
 -------------
 
 The register port is a four-phase request and acknowledge with 32-bit data.
-Its front end runs on ``reg_clk`` and passes the request to the core as a
-level through a two-stage synchronizer, and the core answers with a level back
-through another. Address, write data and read data are held stable while the
-levels say so, and only the two levels are synchronized. The ID register is
-answered in the ``reg_clk`` domain at once, whether the core is in reset or
-not.
+Its front end runs on ``reg_clk`` and answers the ID register itself, at once,
+whether the core is in reset or not. For any other address it captures
+``reg_we``, ``reg_addr`` and ``reg_wdata[15:0]`` into holding registers and
+raises a request level to the core. The core captures the command, executes
+it, and answers with an acknowledge level and its read data. The front end
+then loads ``reg_ack`` and ``reg_rdata`` and lowers its request.
 
-Either reset clears both ends of the handshake, each through a synchronizer in
-its own domain. The core acts on a request only after it has seen the request
-low since its own reset. A request is therefore never served twice by one
-level, and a request held at the port during a core reset is served once the
-core is out of reset.
+Only the two levels pass through ``opn_sync2``. Every other signal that
+crosses is held in a register of its own domain while the levels say so, and
+is read only once the level that qualifies it has been synchronized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - direction
+     - crossing
+   * - request level
+     - ``reg_clk`` to ``clk``
+     - ``opn_sync2`` in the core
+   * - command (write flag, address, write data [15:0])
+     - ``reg_clk`` to ``clk``
+     - loaded at least one edge before the request rises, unchanged while the request is high
+   * - acknowledge level
+     - ``clk`` to ``reg_clk``
+     - ``opn_sync2`` in the front end
+   * - read data [31:0]
+     - ``clk`` to ``reg_clk``
+     - loaded at or before the edge that raises the acknowledge, unchanged until the core takes its next command
+   * - ``rst_n``
+     - pin to ``reg_clk``
+     - ``opn_reset_sync`` in the front end, also ID bit 0
+   * - ``reg_rst_n``
+     - pin to ``clk``
+     - ``opn_reset_sync`` in the core
+
+The two ``opn_sync2`` are not reset, so each end sees the true level of the
+other from the first cycle after either reset. The holding registers have no
+reset either, so that a reset in one domain never changes data that the other
+domain may still be taking.
+
+The core acts on a request only when it is idle, its allocator is idle, and it
+has seen the request low since its own reset or its last action. The front end
+takes a request only after it has seen ``reg_req`` low at some edge during or
+since its own reset, and raises a new request to the core only after it has
+seen the acknowledge low. No access is therefore served twice. The register
+handshake model fails without the core's rule or without the wait for the
+acknowledge low.
 
 Clocks, resets and modes
 ========================
@@ -469,42 +560,63 @@ Resets
 ------
 
 Resets are active low, asserted asynchronously and released through a
-synchronizer. All other registers use synchronous reset, so every register
-except the synchronizers is a scan flop. The clock must run during reset, and
-a reset is held for at least four cycles of its clock.
+synchronizer (``opn_reset_sync``) two edges of its clock after the pin. All
+other registers use synchronous reset, so every register except the
+synchronizers is a scan flop.
 
 ``rst_n`` is the mesh-wide core reset, shared with the other rows and the PEs.
 The raw ``rst_n`` passes through every partition from west to east. The top
 and every partition have their own synchronizer, so no synchronized reset
 crosses the strip. ``reg_rst_n`` resets only the register port front end.
 
+The register handshake model sets two requirements on the clocks and resets:
+
+* ``clk`` runs during reset and is at least as fast as ``reg_clk``. Otherwise
+  the front end can issue a held access again before the core has left reset
+  and seen the request low, and both ends wait for good.
+* Each reset is asserted across at least one rising edge of ``clk`` and one of
+  ``reg_clk``. A shorter pulse can let a request that rose just before it
+  reach the core after its reset, although the front end has dropped it.
+
 A core reset alone (``rst_n`` low, ``reg_rst_n`` high) has these effects.
 
-* Every core register returns to its reset value, the allocator included.
-  Every token in the row is lost, as in the rest of the mesh, which resets
-  with it.
-* Every core port is closed. ``inj_ready``, ``ej_valid``, the link valids and
-  credits, ``s_axis_tready`` and ``m_axis_tvalid`` are 0, and link flits that
-  arrive are not written.
-* The front end keeps running. The ID register is answered with bit 0 set,
-  and an access to any other address waits without acknowledge.
+* Every core register returns to its reset value, the allocator and its
+  allocations included, and the partitions are reset too. Every token in the
+  row is lost, as in the rest of the mesh, which resets with it.
+* Every core port is closed. ``inj_ready`` falls at once with the
+  synchronized reset. ``ej_valid``, the link valids and credits,
+  ``s_axis_tready`` and ``m_axis_tvalid`` are 0, and link flits that arrive
+  are not written.
+* The front end keeps running. The ID register is answered with bit 0 set from
+  the assertion until two ``reg_clk`` edges after ``rst_n`` rises.
+* An access to any other address is held without acknowledge and issued once
+  the front end sees the core out of reset, and the reset core serves it
+  once. The one exception is an access whose acknowledge the front end had
+  already seen when the reset came, which returns the answer from before the
+  reset. Every host access gets exactly one acknowledge. ``interface.rst``
+  gives the outcome at each step of the handshake.
 * After the release, the configuration word reaches each partition within a
   few cycles and ``inj_ready`` rises once it is valid. Link credits return
-  from cycle 16 on, the matching units clear for 256 cycles, and the held
-  register access is served once.
+  from cycle 16 on, and the matching units clear for 256 cycles before they
+  return theirs.
 
 A register port reset alone (``reg_rst_n`` low, ``rst_n`` high) has these
 effects.
 
-* The front end is cleared, so ``reg_ack`` is 0 and a handshake in progress
-  is abandoned.
-* Tokens, registers and the allocator are untouched.
-* The core drops its side of the handshake without acting on it again.
-* After the release, a new request is served normally, including one raised
-  in the first ``reg_clk`` cycle. The front end serves a request only once it
-  has seen ``reg_req`` low during or after the reset, so a request held high
-  through the whole reset is not served until ``reg_req`` falls and rises
-  again. No access acts twice.
+* The front end is cleared. ``reg_ack`` and ``reg_rdata`` are 0, and the
+  pending access gets no acknowledge.
+* The core sees the reset through its own synchronizer and drops its
+  acknowledge and its record of having seen the request low. If it had
+  already captured the command, the command completes (an ALLOC commits, a
+  FREE frees). Otherwise nothing happens. The access takes effect once or not
+  at all, and software reads LIVE to recover a lost ALLOC.
+* Tokens, core registers and the allocator are untouched.
+* After the release the front end takes a request only once it has seen
+  ``reg_req`` low at some edge during or since the reset. A host that has
+  ``reg_req`` low in at least one ``reg_clk`` cycle of the reset can raise a
+  request in the first ``reg_clk`` cycle after ``reg_rst_n`` rises, and it is
+  served. A request held high through the whole reset is not served until
+  ``reg_req`` falls and rises again.
 
 No port accepts a transfer while the logic behind it is in reset. The port by
 port behaviour is tabulated in ``interface.rst``.
@@ -529,8 +641,11 @@ Modes
      - 1
 
 ``scan_en`` and ``test_mode`` are constant within each mode. In test mode the
-reset synchronizers pass the reset pin straight through, so the tester
-controls reset.
+raw reset also clears the synchronized reset directly, so the tester controls
+the reset of the scan flops, and release still takes the two synchronizer
+stages. The gate for this is built from kit cells (an inverter, an OR and an
+AND). With ``test_mode`` at 0 it is a constant and leaves no path from the
+reset pin past the synchronizer.
 
 Clock gating
 ------------
@@ -554,8 +669,9 @@ each with an even share of its flops. The top joins them into nine chains:
 
 Chains never mix the two clocks. Because every chain passes each partition
 twice, the eight long chains are equal in length. The synthesized RTL declares
-the scan ports and ties the scan outputs to 0. The flow swaps the flops and
-stitches the chains after placement.
+the scan ports and ties the scan outputs to 0. The flow swaps in the scan
+flops after the floorplan and stitches the chains after the first global
+placement.
 
 Floorplan
 =========
@@ -563,16 +679,28 @@ Floorplan
 Partition
 ---------
 
-With ``DEPTH`` = 4 the plan estimates 3,100 um2 of cells per partition. The
-four macros take 4 x 16.72 x 42.0 = 2,809 um2. At 52% utilization a partition
-needs 5,909 / 0.52 = 11,364 um2.
+The partition spans the height of the strip, so its height follows from the
+12:1 strip and the 52% utilization together. With partitions of width *w* and
+height *h*, a west region *W*, seven channels *C* and an east region *E*:
 
-The strip must be about 12:1. With eight partitions of width *w* and height
-*h*, a west region of 40 um, seven channels of 10 um and an east region of
-10 um, the width is 8 *w* + 120 = 12 *h* with *w* *h* = 11,364, which gives
-*h* of about 92 um and *w* of about 124 um. The partition is 124 x 92 um (11,408 um2,
-51.8% used at the estimate). These are plan estimates until the first
-synthesis.
+* *W* + 8 *w* + 7 *C* + *E* = 12 *h* (the strip)
+* *w* *h* = (cells + macros) / 0.52 (the utilization)
+
+Eliminating *w* gives 12 *h*\ :sup:`2` - (*W* + 7 *C* + *E*) *h* - 8 (cells +
+macros) / 0.52 = 0, whose positive root is the height. The floorplan scripts
+solve this from the synthesized area, with *W* = 40.176 um and *C* = *E* =
+10.368 um (whole multiples of the 0.432 um width step), round the height up to
+whole rows and the width up to the width step. Flops count at the size of the
+scan flops that replace them. The outline is therefore set by the floorplan
+scripts from the synthesized area, and we record it with the layout runs.
+
+The plan worked the same equations from its estimates. The four macros take
+4 x 16.72 x 42.0 = 2,809 um2, and with 3,100 um2 of cells a partition needs
+5,909 / 0.52 = 11,364 um2. That gives *h* of about 92 um and *w* of about
+124 um, a partition of 124 x 92 um (51.8% used at the estimate). The
+synthesized partition has less cell area than the plan assumed (see Sizes
+after synthesis), so its outline is smaller. The plan's figures below are
+kept as the reasoning for the pin and clock plans.
 
 Inside a partition we follow the data flow:
 
@@ -590,13 +718,15 @@ Inside a partition we follow the data flow:
   eject and south link pins along the south edge.
 
 The macro ``fakeram_256x64`` is 16.72 x 42.0 um with all its pins on one long
-edge, on M4, and it blocks M1 to M4. A pair with a pin channel of about 8 um
-is 41.4 x 42 um, and the two pairs leave about 41 um of the south edge between
-them.
+edge, on M4, and it blocks M1 to M4. A pair with a pin channel of about
+10 um is 43.5 x 42 um, and at the plan's outline the two pairs leave about
+37 um of the south edge between them.
 
 Pins are on M5 and M3 on the north and south edges, and on M4 on the east and
 west edges. M5 crosses the macros, M3 and M4 do not. The clock pin is at the
 middle of the west edge. The partition routes on M1 to M5.
+
+At the plan's outline the pins take these shares of the tracks.
 
 .. list-table::
    :header-rows: 1
@@ -611,8 +741,8 @@ middle of the west edge. The partition routes on M1 to M5.
      - 6.6%
    * - south
      - 524
-     - M3 41 / 0.036 = 1,141 between the pairs and M5 2,583, 3,724 in all
-     - 14.1%
+     - M3 37 / 0.036 = 1,027 between the pairs and M5 2,583, 3,610 in all
+     - 14.5%
    * - west
      - 207
      - M4 50 / 0.048 = 1,041, above the macro
@@ -629,20 +759,22 @@ the matching west pin of its neighbour across the channel at the same height.
 Row
 ---
 
-The strip is 40 + 8 x 124 + 7 x 10 + 10 = 1,112 um by 92 um, 12.1:1.
+The strip holds, from west to east:
 
-* West region, 40 um: the AXI4-Stream logic in its north-west corner, the
+* West region, 40.176 um: the AXI4-Stream logic in its north-west corner, the
   register port, the allocator, the reset synchronizers, the configuration
-  chain head and the status chain tail. At the partition's 0.13 um2 a cell,
-  the top's 12,500 cells take about 1,620 um2, 44% of 40 x 92 um.
-* Partitions 0 to 7 from west to east, spanning the full height, with 10 um
-  channels. Their north and south pins are the row's pins, with no top-level
-  wire.
-* East region, 10 um: the ties of partition 7's east inputs (flit 0, valid 0,
-  credit 0) and the turn of the scan chains.
+  chain head and the status chain tail. The plan gave the top 12,500 cells of
+  its own, 44% of a 40 x 92 um region. Synthesis gives 3,503.
+* Partitions 0 to 7 from west to east, spanning the full height, with
+  10.368 um channels. Their north and south pins are the row's pins, with no
+  top-level wire.
+* East region, 10.368 um: the ties of partition 7's east inputs (flit 0,
+  valid 0, credit 0) and the turn of the scan chains.
 
-The row's west edge holds 398 pins on M4 against 92 / 0.048 = 1,916 tracks
-(21%). The top routes and straps on M6 and M7 over the partitions.
+At the plan's outline the strip is 40 + 8 x 124 + 7 x 10 + 10 = 1,112 um by
+92 um, and the row's west edge holds 398 pins on M4 against 92 / 0.048 =
+1,916 tracks (21%). The top routes and straps on M6 and M7 over the
+partitions.
 
 Clock tree
 ==========
@@ -654,10 +786,11 @@ The top's tree is symmetric. A trunk runs from the west clock pin to the
 middle channel, between partitions 3 and 4. From there a balanced binary tree
 with equal buffer counts and wire lengths reaches the eight partition clock
 pins and the top's own registers. Buffers stand only in the west region and
-the channels. Clock wires are estimated on M6 and M7. Every leaf is about
-1,100 um of wire from the pin (571 um of trunk, then 268, 134 and 129 um).
-The clock pins of partitions 1, 3, 5 and 7 lie only 5 um from their branch
-point, and their leaves are given the same length as the others.
+the channels. Clock wires are estimated on M6 and M7. At the plan's outline
+every leaf is about 1,100 um of wire from the pin (571 um of trunk, then 268,
+134 and 129 um). The clock pins of partitions 1, 3, 5 and 7 lie only 5 um
+from their branch point, and their leaves are given the same length as the
+others.
 
 A one-sided spine through the channels would reach partition 7 after about
 476 ps at SS and 311 ps at FF. Cells added to balance the near partitions
@@ -680,10 +813,18 @@ total                                                    100
 Power grid
 ==========
 
-In a partition, M1 and M2 rails feed the cells, M4 and M5 straps feed the
-rails, and the supply pins are on M5. M5 straps cross the macros to meet their
-M4 supply pins. At the top, M6 and M7 straps run over the whole strip and join
-the partitions' M5 pins, with supply pins on M7.
+In a partition, M1 and M2 rails feed the cells and M5 straps feed the rails
+directly. The M5 straps are the partition's supply pins. They cross the
+macros and join the macros' M4 supply pins, which run east to west beneath
+them.
+
+The plan had M4 and M5 straps. We left out the M4 straps, because an M4 strap
+runs over the M2 rails and blocks every rail via beneath it. M4 then stays
+free for the macro pins and for signals.
+
+At the top, M1 and M2 rails and M5 straps serve the top's own rows and stop at
+the partitions. M6 and M7 straps run over the whole strip, the M6 straps land
+on the partitions' M5 supply pins, and the supply pins of the row are on M7.
 
 The drops of the two levels add, from the top's M7 pins to the partitions' M5
 pins and from there to the cells. The static IR limit of 2% per rail is
@@ -804,8 +945,9 @@ The chip's second floorplan changes three things:
 
 The revision is a script on the routed base. The clock tree, SRAMs, partition
 outlines and pins, and power grid stay as they are. The script may add, resize
-or move at most 3% of the cells of any level, about 720 cells in the
-partition and 375 in the top. Its netlist is proved equivalent to the frozen
+or move at most 3% of the cells of any level. At the synthesized counts that
+is about 360 cells in the partition and 105 in the top, and the counts of the
+routed base decide. Its netlist is proved equivalent to the frozen
 RTL and signed off again.
 
 The base is built for this. Link and inject inputs land in registers next to
@@ -819,7 +961,31 @@ to reroute the AXI4-Stream nets in the top.
 Sizes after synthesis
 =====================
 
-The figures above are the plan's estimates. The first synthesis sets
-``DEPTH``, the cell counts of the partition (planned 24,000) and the top
-(12,500 of its own, 204,500 in the row), and from them the partition outline,
-the strip and the chain lengths, which are then entered here.
+We synthesized both levels at every depth from 3 to 6 at the SS corner, with
+ideal clocks and the wire estimate of synthesis. Cell counts include buffers
+and ties. The row total is eight partitions and the top's own cells.
+
+=====  ===============  ====================  ================  ==========
+depth  partition cells  partition area, um2   top's own cells   row cells
+=====  ===============  ====================  ================  ==========
+3      8,896            1,528                 3,161             74,329
+4      10,143           1,806                 3,331             84,475
+5      11,032           2,019                 3,438             91,694
+6      12,048           2,255                 3,503             99,887
+=====  ===============  ====================  ================  ==========
+
+Depth 6 brings the row nearest the estimate of 205,000 cells, so ``DEPTH`` is
+6. Even there the row is 99,887 cells, 49% of the estimate. The partition has
+12,048 cells against 24,000 planned and the top 3,503 of its own against
+12,500. The plan assumed more logic per function than the RTL needs. The
+design stays at this size, and nothing is added to reach the estimate.
+Depth changes only the input buffers, the inject FIFOs and the matching
+queue. The workload run of the testbench read ``link_rate_pct`` and
+``match_rate_pct`` of 100 at depths 3 and 6.
+
+The partition's cell area at depth 6 is 2,255 um2 against the plan's
+3,100 um2. The four macros add 2,752 um2 in synthesis, which takes the area of
+the macro's timing model, and their footprint is 2,809 um2, which the
+floorplan uses. The partition outline, the strip and the chain lengths follow
+from these figures in the floorplan and scan steps of the flow, and are
+recorded with the layout runs.
