@@ -1,7 +1,10 @@
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include flow/synth.mk
 include flow/layout.mk
 include model/model.mk
+include scripts/checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff

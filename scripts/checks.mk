@@ -1,0 +1,119 @@
+# OWN CHECKS
+# The targets that sign-off does not measure: scan shift, unknowns after
+# reset, SLVT share, outline and channels, and flat timing of the row.
+# They read what the layout left in build/ and never rebuild it. A missing
+# input fails the check, so run them with make -k to see every result.
+# FLAT_NO_ROW_SPEF=1 times a row without its parasitics as a trial, which
+# never passes.
+
+CHECKS_DIR ?= build/checks
+CHECK_PYTHON ?= python3
+CHECK_STA ?= sta
+CHECK_THREADS ?= 4
+CHECK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+XSIM ?= tools/xsim.sh
+SCAN_SIMULATOR ?= tools/scan_sim.sh
+
+CHECK_PART_NETLIST ?= build/opn_part/final/opn_part.v
+CHECK_ROW_NETLIST ?= build/opn_row/final/opn_row.v
+CHECK_PART_DEF ?= build/opn_part/final/opn_part.def
+CHECK_ROW_DEF ?= build/opn_row/final/opn_row.def
+CHECK_PART_LEF ?= build/opn_part/views/opn_part.lef
+CHECK_PART_SPEF ?= build/opn_part/final/opn_part.spef
+CHECK_ROW_SPEF ?= build/opn_row/final/opn_row.spef
+
+CHECK_XSIM_NETLISTS ?= build/opn_part/synth/opn_part.v build/opn_row/synth/opn_row.v
+
+.PHONY: own-checks check-scan check-scan-part check-scan-row check-scan-part-verilator check-xsim check-xsim-rtl check-xsim-netlist \
+  check-vt check-outline check-flat
+
+own-checks: check-scan check-xsim check-vt check-outline check-flat
+
+# SCAN SHIFT
+# Four-state runs of both levels, and a two-state run of the partition in
+# Verilator, where the row takes too long to compile.
+check-scan: check-scan-part check-scan-row check-scan-part-verilator
+
+check-scan-part:
+	$(CHECK_PYTHON) scripts/scan_shift.py --level opn_part --netlist $(CHECK_PART_NETLIST) \
+	  --work $(CHECKS_DIR)/scan --simulator $(SCAN_SIMULATOR)
+
+check-scan-row:
+	$(CHECK_PYTHON) scripts/scan_shift.py --level opn_row --netlist $(CHECK_PART_NETLIST) $(CHECK_ROW_NETLIST) \
+	  --work $(CHECKS_DIR)/scan --simulator $(SCAN_SIMULATOR)
+
+check-scan-part-verilator:
+	$(CHECK_PYTHON) scripts/scan_shift.py --level opn_part --netlist $(CHECK_PART_NETLIST) \
+	  --work $(CHECKS_DIR)/scan_verilator
+
+# Netlist of a level's placed or routed DEF, for a check before the final
+# netlist exists, e.g. CHECK_ROW_NETLIST=build/checks/netlists/opn_row_4_cts.v.
+$(CHECKS_DIR)/netlists/opn_row_%.v: build/opn_row/%.def
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(CHECK_PLATFORM) DEF=$< NETLIST_OUT=$@ \
+	EXTRA_LEFS="$(CHECK_PLATFORM)/lef/fakeram_256x64.lef $(CHECK_PART_LEF)" \
+	  openroad -no_init -exit scripts/def_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# UNKNOWNS AFTER RESET
+# On the RTL, and on the netlists of both levels from their X start.
+check-xsim: check-xsim-rtl check-xsim-netlist
+
+check-xsim-rtl:
+	bash $(XSIM) $(CHECKS_DIR)/xsim/rtl rtl
+
+check-xsim-netlist:
+	bash $(XSIM) $(CHECKS_DIR)/xsim/netlist netlist $(CHECK_XSIM_NETLISTS)
+
+# SLVT SHARE, OUTLINE AND CHANNELS
+check-vt:
+	$(CHECK_PYTHON) scripts/vt_share.py --part $(CHECK_PART_DEF) --row $(CHECK_ROW_DEF)
+
+check-outline:
+	$(CHECK_PYTHON) scripts/outline.py --part $(CHECK_PART_DEF) --row $(CHECK_ROW_DEF) --part-lef $(CHECK_PART_LEF)
+
+# FLAT TIMING
+# One sta session for each mode and corner, one after the other.
+FLAT_RUNS = func_ss func_ff shift_ss shift_ff
+
+check-flat: $(foreach run,$(FLAT_RUNS),check-flat-$(run))
+
+check-flat-%:
+	@mkdir -p $(CHECKS_DIR)/flat
+	SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	FLAT_REPORT=$(CHECKS_DIR)/flat/$*.rpt FLOW_HOME=$(FLOW_HOME) \
+	PART_NETLIST=$(CHECK_PART_NETLIST) PART_SPEF=$(CHECK_PART_SPEF) \
+	ROW_NETLIST=$(CHECK_ROW_NETLIST) ROW_SPEF=$(CHECK_ROW_SPEF) \
+	ROW_SDC=constraints/opn_row.sdc SRAM_LIB=$(CHECK_PLATFORM)/lib/NLDM/fakeram_256x64.lib \
+	  $(CHECK_STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
+	  > $(CHECKS_DIR)/flat/$*.log 2>&1; status=$$?; grep "^PASS\|^FAIL\|^INFO\|^Error" $(CHECKS_DIR)/flat/$*.log; exit $$status
+
+# BAD INPUTS
+# Each check is run once on an input broken on purpose and must fail:
+# a scan flop whose scan input is tied to scan_en, an RTL copy whose
+# stream output valid has no reset, a partition DEF with every cell made
+# SLVT, a row DEF with the east partition moved 5 um east, and flat timing
+# without the row's parasitics.
+BAD_DIR = $(CHECKS_DIR)/bad
+
+define expect_failure
+	@if $(1) > $(BAD_DIR)/$(2).log 2>&1; then \
+	  echo "FAIL $(2): the check passed a bad input, see $(BAD_DIR)/$(2).log"; exit 1; \
+	else \
+	  grep "FAIL" $(BAD_DIR)/$(2).log | head -5; echo "PASS $(2): the check failed as it must"; \
+	fi
+endef
+
+.PHONY: own-checks-bad
+own-checks-bad:
+	@rm -rf $(BAD_DIR) && mkdir -p $(BAD_DIR)
+	sed '0,/\.SI(/s/\.SI([^)]*)/.SI(scan_en)/' $(CHECK_PART_NETLIST) > $(BAD_DIR)/opn_part_scan.v
+	$(call expect_failure,$(CHECK_PYTHON) scripts/scan_shift.py --level opn_part --netlist $(BAD_DIR)/opn_part_scan.v --work $(BAD_DIR)/scan --simulator $(SCAN_SIMULATOR),scan)
+	cp -r rtl $(BAD_DIR)/rtl
+	perl -0pi -e "s/out_valid_q\s*<=\s*1'b0;//" $(BAD_DIR)/rtl/opn_axis_out.sv
+	$(call expect_failure,bash $(XSIM) $(BAD_DIR)/xsim rtl $(BAD_DIR)/rtl,xsim)
+	sed -E 's/(_ASAP7_75t_)(R|L) /\1SL /' $(CHECK_PART_DEF) > $(BAD_DIR)/opn_part_slvt.def
+	$(call expect_failure,$(CHECK_PYTHON) scripts/vt_share.py --part $(BAD_DIR)/opn_part_slvt.def,vt)
+	perl -pe 's/^(\s+- g_part\\\[7\\\]\.u_part opn_part \+ (?:FIXED|PLACED) \( )(\d+)/$$1.($$2 + 5000)/e' $(CHECK_ROW_DEF) \
+	  > $(BAD_DIR)/opn_row_channel.def
+	$(call expect_failure,$(CHECK_PYTHON) scripts/outline.py --row $(BAD_DIR)/opn_row_channel.def --part-lef $(CHECK_PART_LEF),outline)
+	$(call expect_failure,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-flat-func_ss CHECKS_DIR=$(BAD_DIR) CHECK_ROW_SPEF=$(BAD_DIR)/none.spef,flat)
