@@ -78,7 +78,8 @@
   "spec": "doc/spec.rst",
   "model": "tb/opn_ref_pkg.sv",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "opn_part"
   ],
   "platform": "asap7",
   "flow": {

@@ -206,8 +206,9 @@ AXI4-Stream output
 
 The output bridge is a receiver of partition 0's west output with a buffer
 of ``DEPTH`` entries. It returns ``DEPTH`` start credits one a cycle from
-cycle ``CREDIT_START`` after the top's reset is released, then one for each
-token it takes from the buffer.
+cycle ``CREDIT_START`` + 1 after the top's reset is released, one cycle after
+the mesh inputs because its timer starts at the first edge after the release,
+then one for each token it takes from the buffer.
 
 * A host token written into the buffer at edge *t* is staged at edge
   *t* + 1 as lane 0 of a beat.

@@ -60,3 +60,10 @@ output_pct = [0, 40]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the raw mesh reset is asserted asynchronously and released through the partition's own two-stage synchronizer"

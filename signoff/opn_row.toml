@@ -24,7 +24,7 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "opn_part"
 lef = "build/opn_part/views/opn_part.lef"
 gds = "build/opn_part/final/opn_part.gds"
-lib = { slow = "build/opn_part/views/opn_part_SS.lib", typical = "build/opn_part/views/opn_part_TT.lib", fast = "build/opn_part/views/opn_part_FF.lib" }
+lib = { slow = "build/opn_part/views/opn_part_ss.lib", typical = "build/opn_part/views/opn_part_tt.lib", fast = "build/opn_part/views/opn_part_ff.lib" }
 
 # SCAN
 [[inserted]]

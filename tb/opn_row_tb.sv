@@ -8,6 +8,7 @@ module opn_row_tb;
   localparam int SRC_AXIS = 48;
   localparam int DST_HOST = 48;
   localparam int MAX_CYCLES = 20000;
+  localparam int RELEASE_SEEN = 2;   // since_rst at which the row's cycle 0 is seen, after its two synchronizer edges
 
   // Loop bounds are variables so that the simulator keeps the loops instead of unrolling them.
   int pe_count = 32;
@@ -238,6 +239,11 @@ module opn_row_tb;
   int     link_idle_pct[2][8];
   int     link_sent[2][8];
   int     start_credits[2][8];    // start credits seen since reset
+  int     ready_seen[8];          // since_rst at which each partition's inject ready first rose, -1 before
+  longint start_seen;             // cyc of the first start credit after the last release, -1 before
+  int     probe_offset[logic [31:0]];  // start probes by data: cycles from the first start credit to the exit
+  int     host_probe_offset;      // the same for the m_axis probe, -1 for none
+  bit     probe_east;             // probe set of the next reset
   beat_t  axis_queue[$];
   flit_t  axis_half[$];           // a token waiting for its beat partner
   int     axis_idle_pct;
@@ -253,6 +259,9 @@ module opn_row_tb;
 
   expect_t ej_expect[32][$];
   int      ej_ready_pct[32];
+  bit      ej_toggle[32];         // ready inverted every cycle
+  bit      record_words;
+  longint  word_cycle[32][$];     // cycles of the words taken while recording
   int      ej_seq[32];
   longint  ej_last_cycle[32];
   int      ej_last_latency[32];
@@ -264,6 +273,13 @@ module opn_row_tb;
   longint  link_received[2][8];
   int      link_owed[2][8];
   longint  link_due[2][8][$];
+  bit      link_manual[2][8];     // credits go back only as the run returns them
+  int      link_return_pct[2][8]; // chance of returning one held credit in a cycle
+  bit      link_coupled[2][8];    // a held credit goes back to meet each flit that the bench sends for that lane
+  longint  link_couple_at[2][8][$];
+  int      link_count[2][8];      // the row's counter of that output, from its pins
+  bit      link_credit_before[2][8];
+  bit      counter_seen[2][8][DEPTH+1][2][2];  // count, credit in, flit sent
   flit_t   host_expect[$];
   int      m_ready_pct;
   int      host_tokens;
@@ -341,7 +357,10 @@ module opn_row_tb;
         check(!inj_ready[i], $sformatf("inject port %0d ready %0d cycles after the release", i, since_rst));
       if (!rst_n) begin
         inj_valid_d[i] <= 1'b0;
+        ready_seen[i / 4] = -1;
       end else begin
+        if (inj_ready[i] && ready_seen[i / 4] < 0)
+          ready_seen[i / 4] = since_rst;
         if (inj_valid[i] && inj_ready[i]) begin
           accept_cycle[inj_data[i*64+32 +: 32]] = cyc;
           if (inj_queue[i].size() > 0)
@@ -371,6 +390,7 @@ module opn_row_tb;
           lin_valid_d[d][l] <= 1'b0;
           link_credits[d][l] = 0;
           start_credits[d][l] = 0;
+          start_seen = -1;
         end else begin
           if (start_credits[d][l] > 0 && start_credits[d][l] < DEPTH) begin
             check(lin_credit[d][l], $sformatf("%s link %0d start credits not in consecutive cycles",
@@ -378,10 +398,9 @@ module opn_row_tb;
             start_credits[d][l]++;
           end else if (start_credits[d][l] == 0 && lin_credit[d][l]) begin
             start_credits[d][l] = 1;
+            start_credit_due(d, l);
           end
           if (lin_credit[d][l]) begin
-            check(since_rst > CREDIT_START, $sformatf("%s link %0d credit %0d cycles after reset, before the start",
-                                                      d ? "south" : "north", l, since_rst));
             link_credits[d][l]++;
             check(link_credits[d][l] <= DEPTH, $sformatf("%s link %0d returned more than %0d credits",
                                                          d ? "south" : "north", l, DEPTH));
@@ -393,6 +412,9 @@ module opn_row_tb;
             lin_flit_d[d][l*64 +: 64] <= flit;
             link_credits[d][l]--;
             link_sent[d][l]++;
+            // the row sends the flit on in the cycle after next, which the credit returned at the next edge meets
+            if (link_coupled[1 - d][l])
+              link_couple_at[1 - d][l].push_back(cyc + 1);
             accept_cycle[tok_data(flit)] = cyc + 1;
           end else begin
             lin_valid_d[d][l] <= 1'b0;
@@ -400,6 +422,24 @@ module opn_row_tb;
         end
       end
   end
+
+  // First start credit in cycle max(CREDIT_START, v + 2) of the partition, where its configuration word is
+  // valid from cycle v, the cycle before its inject ready rises.
+  function automatic void start_credit_due(int d, int l);
+    int due;
+    due = CREDIT_START + RELEASE_SEEN;
+    if (ready_seen[l] < 0) begin
+      fail($sformatf("%s link %0d start credit %0d cycles after reset, before the configuration word is valid",
+                     d ? "south" : "north", l, since_rst));
+      return;
+    end
+    if (ready_seen[l] + 1 > due)
+      due = ready_seen[l] + 1;
+    check(since_rst == due, $sformatf("%s link %0d first start credit seen %0d cycles after reset, expected %0d",
+                                      d ? "south" : "north", l, since_rst, due));
+    if (start_seen < 0)
+      start_seen = cyc;
+  endfunction
 
   // AXI4-STREAM IN
   task automatic axis_push_token(flit_t token);
@@ -520,6 +560,36 @@ module opn_row_tb;
     send(src, token);
   endtask
 
+  // START PROBES
+  // Tokens that wait through the reset and cross one partition boundary each, so every east or west link,
+  // the AXI4-Stream input and the m_axis buffer is timed from its first start credit. A flit sent with the
+  // credit of cycle 16 is on the link in 17 and leaves the next partition in 19. East and west sets take
+  // turns because the inject stage serves one FIFO at a time.
+  task automatic queue_start_probes();
+    flit_t token;
+    probe_offset.delete();
+    host_probe_offset = -1;
+    for (int p = 0; p < 7; p++) begin
+      if (probe_east) begin
+        token = new_token(p * 4, 0, 8'hE0 + 8'(p), 10'(p), 0, 0, ROW - 3'd1, 3'(p + 1), 0);
+        send_modelled(p * 4, token);
+      end else begin
+        token = new_token((p + 1) * 4, 0, 8'hF0 + 8'(p), 10'(p), 0, 0, ROW + 3'd1, 3'(p), 0);
+        send_modelled((p + 1) * 4, token);
+      end
+      probe_offset[tok_data(token)] = 3;
+    end
+    token = new_token(SRC_AXIS, 0, 8'hEF, 10'h3F, 0, 0, ROW - 3'd1, 3'd0, 0);
+    send_modelled(SRC_AXIS, token);
+    axis_flush_half();
+    probe_offset[tok_data(token)] = 3;
+    if (!probe_east) begin
+      send_modelled(0, new_token(0, 1, 8'hEE, 10'h3E, 0, 0, ROW, 3'd0, 0));
+      host_probe_offset = 4;
+    end
+    probe_east = !probe_east;
+  endtask
+
   // ORDER FROM ONE SOURCE
   // Tokens of one source to one exit keep their order; the data field carries source and serial.
   function automatic void check_order(int dest, logic [31:0] data, string where);
@@ -575,6 +645,8 @@ module opn_row_tb;
       ej_last_latency[port] = int'(cyc - accept_cycle[arriving]);
     ej_last_cycle[port] = cyc;
     ej_last_word[port] = w;
+    if (record_words)
+      word_cycle[port].push_back(cyc);
   endtask
 
   logic [31:0] ej_valid_held;
@@ -599,7 +671,10 @@ module opn_row_tb;
       end else begin
         ej_valid_held[i] <= 1'b0;
       end
-      ej_ready_d[i] <= (ej_ready_pct[i] >= 100) ? 1'b1 : rng.chance(ej_ready_pct[i]);
+      if (ej_toggle[i])
+        ej_ready_d[i] <= !ej_ready_d[i];
+      else
+        ej_ready_d[i] <= (ej_ready_pct[i] >= 100) ? 1'b1 : rng.chance(ej_ready_pct[i]);
     end
   end
 
@@ -621,6 +696,12 @@ module opn_row_tb;
     checks++;
     link_expect[d][l].delete(found);
     check_order(49 + d * 8 + l, tok_data(flit), where);
+    if (probe_offset.exists(tok_data(flit))) begin
+      check(start_seen >= 0 && cyc == start_seen + probe_offset[tok_data(flit)],
+            $sformatf("%s: start probe seen %0d cycles after the first start credit, expected %0d", where,
+                      cyc - start_seen, probe_offset[tok_data(flit)]));
+      probe_offset.delete(tok_data(flit));
+    end
   endtask
 
   always @(posedge clk) begin
@@ -632,7 +713,27 @@ module opn_row_tb;
           lout_credit_d[d][l] <= 1'b0;
           link_owed[d][l] = 0;
           link_due[d][l].delete();
+          link_count[d][l] = 0;
+          link_credit_before[d][l] = 0;
         end else begin
+          // the row's credit counter, a cycle behind: a flit on the pins now was sent in the cycle before
+          if (since_rst > 2) begin
+            int count;
+            bit credit;
+            bit sent;
+            count = link_count[d][l];
+            credit = link_credit_before[d][l];
+            sent = lout_valid[d][l];
+            check(!sent || count > 0 || credit, $sformatf("%s link out %0d sent with its counter at 0 and no credit",
+                                                          d ? "south" : "north", l));
+            if (count >= 0 && count <= DEPTH)
+              counter_seen[d][l][count][credit][sent] = 1;
+            count = count + int'(credit) - int'(sent);
+            check(count >= 0 && count <= DEPTH, $sformatf("%s link out %0d counter would hold %0d credits",
+                                                          d ? "south" : "north", l, count));
+            link_count[d][l] = count < 0 ? 0 : count > DEPTH ? DEPTH : count;
+          end
+          link_credit_before[d][l] = lout_credit[d][l];
           if (lout_valid[d][l] && since_rst > 2) begin
             link_received[d][l]++;
             if (first_link_flit < 0)
@@ -646,9 +747,21 @@ module opn_row_tb;
           end
           if (since_rst == CREDIT_START)
             link_owed[d][l] += link_init_credits[d][l];
-          while (link_due[d][l].size() > 0 && link_due[d][l][0] <= cyc && !rng.chance(link_slow_pct[d][l])) begin
-            void'(link_due[d][l].pop_front());
-            link_owed[d][l]++;
+          if (link_manual[d][l]) begin
+            bit meet;
+            meet = 0;
+            while (link_couple_at[d][l].size() > 0 && link_couple_at[d][l][0] <= cyc)
+              meet |= link_couple_at[d][l].pop_front() == cyc;
+            if (link_due[d][l].size() > 0 && link_due[d][l][0] <= cyc &&
+                (meet || (link_return_pct[d][l] > 0 && rng.chance(link_return_pct[d][l])))) begin
+              void'(link_due[d][l].pop_front());
+              link_owed[d][l]++;
+            end
+          end else begin
+            while (link_due[d][l].size() > 0 && link_due[d][l][0] <= cyc && !rng.chance(link_slow_pct[d][l])) begin
+              void'(link_due[d][l].pop_front());
+              link_owed[d][l]++;
+            end
           end
           if (link_owed[d][l] > 0) begin
             lout_credit_d[d][l] <= 1'b1;
@@ -685,6 +798,14 @@ module opn_row_tb;
   always @(posedge clk) begin
     if (rst_low >= 3)
       check(!m_axis_tvalid, "m_axis_tvalid during reset");
+    // The bridge returns its first start credit in cycle CREDIT_START + 1, one cycle after the mesh
+    // inputs, so the probe leaves partition 0 one cycle later than it would behind a partition.
+    if (rst_n && since_rst > 2 && m_axis_tvalid && host_probe_offset >= 0) begin
+      check(start_seen >= 0 && cyc == start_seen + host_probe_offset + 1,
+            $sformatf("m_axis: start probe valid %0d cycles after the first start credit, expected %0d",
+                      cyc - start_seen, host_probe_offset + 1));
+      host_probe_offset = -1;
+    end
     if (rst_n && since_rst > 2) begin
       if (m_held)
         check(m_axis_tvalid && m_axis_tdata == m_held_beat.data && m_axis_tkeep == m_held_beat.keep &&
@@ -868,6 +989,7 @@ module opn_row_tb;
   task automatic start_row();
     rst_n = 0;
     flush_core_side();
+    queue_start_probes();
     reg_rst_n = 0;
     reg_req = 0;
     reg_we = 0;
@@ -888,6 +1010,7 @@ module opn_row_tb;
     while (since_rst < CREDIT_START + 300) begin
       cycles(1);
     end
+    check(probe_offset.size() == 0 && host_probe_offset < 0, "start probes not seen");
     check(inj_ready == '1, $sformatf("inject ready %08h %0d cycles after reset", inj_ready, since_rst));
     for (int d = 0; d < side_count; d++)
       for (int l = 0; l < lane_count; l++)
@@ -1303,11 +1426,12 @@ module opn_row_tb;
       int south_before;
       int in_before;
       int in_lane;
-      start_row();
       for (int d = 0; d < side_count; d++)
         for (int l = 0; l < lane_count; l++)
           link_init_credits[d][l] = depth_list[k];
-      cycles(2);
+      start_row();
+      while (since_rst < CREDIT_START + RELEASE_SEEN + 10)
+        cycles(1);
 
       // north lane 6 from partition 6's PEs and the south link; south lane 1 from the PEs of partitions 0
       // and 1; north link in 3 alone to south lane 3, so its input rate is the row's
@@ -1350,7 +1474,159 @@ module opn_row_tb;
       generate_on = 0;
       drain(2000, $sformatf("credits %0d", depth_list[k]));
       check_credits_home($sformatf("credits %0d", depth_list[k]));
+
+      credit_episodes(40);
+      drain(2000, $sformatf("credit episodes, %0d start credits", depth_list[k]));
+      check_credits_home($sformatf("credit episodes, %0d start credits", depth_list[k]));
+      saturate_streams(0, 200, $sformatf("links within partitions, %0d start credits", depth_list[k]));
+      saturate_streams(1, 200, $sformatf("links across partitions, %0d start credits", depth_list[k]));
+      check_credits_home($sformatf("saturated links, %0d start credits", depth_list[k]));
     end
+  endtask
+
+  // CREDIT COUNTERS OF THE LINK OUTPUTS
+  // north out lane l is fed from south in lane l, south out lane l from north in lane l
+  task automatic feed_lane(int d, int l);
+    if (d == 0)
+      job_north_lane(40 + l, l);
+    else
+      job_south_lane(32 + l, l);
+  endtask
+
+  // The bench holds back the credits of every link output and returns them at random, one a cycle at most,
+  // while bursts arrive for each lane. After each episode the row must have sent all it could on its credits.
+  // An episode drains the counter with no credit back, refills it with no flit waiting, or mixes the two.
+  // The planned episodes first take the counter down by k from full and then send flits that each meet a
+  // returned credit, for k = 1 to the start credits.
+  localparam int DRAIN = 0;
+  localparam int FILL = 1;
+  localparam int MIX = 2;
+  localparam int MEET = 3;
+  localparam int FEED = 4;
+
+  task automatic credit_episodes(int episodes);
+    int plan_kind[$];
+    int plan_count[$];
+    longint received_before[2][8];
+    plan_kind = '{DRAIN, FILL};
+    plan_count = '{0, 0};
+    for (int k = 1; k <= DEPTH; k++) begin
+      plan_kind = {plan_kind, FEED, MEET, FILL};
+      plan_count = {plan_count, k, 0, 0};
+    end
+    for (int d = 0; d < side_count; d++)
+      for (int l = 0; l < lane_count; l++) begin
+        link_manual[d][l] = 1;
+        link_return_pct[d][l] = 0;
+        link_idle_pct[d][l] = 40;
+        received_before[d][l] = link_received[d][l];
+        for (int n = 0; n <= DEPTH; n++)
+          for (int c = 0; c < 2; c++)
+            for (int f = 0; f < 2; f++)
+              counter_seen[d][l][n][c][f] = 0;
+      end
+
+    for (int e = 0; e < episodes; e++) begin
+      for (int d = 0; d < side_count; d++)
+        for (int l = 0; l < lane_count; l++) begin
+          int kind;
+          int burst;
+          int k;
+          k = e < plan_kind.size() ? plan_count[e] : 0;
+          kind = e < plan_kind.size() ? plan_kind[e] : rng.below(4);
+          // lanes with fewer start credits skip the steps past them
+          if (kind == FEED && k > link_init_credits[d][l])
+            kind = FILL;
+          link_return_pct[d][l] = (kind == FILL || kind == MIX) ? (e < plan_kind.size() ? 100 : 25 * (1 + rng.below(4)))
+                                                                : 0;
+          link_coupled[d][l] = kind == MEET;
+          burst = kind == DRAIN ? link_count[d][l] + 3 : kind == MIX ? link_count[d][l] + 1 + rng.below(6) :
+                  kind == FEED ? k : kind == MEET ? 4 : 0;
+          repeat (burst)
+            feed_lane(d, l);
+        end
+      cycles(e < plan_kind.size() ? 20 : 8 + rng.below(8));
+      for (int d = 0; d < side_count; d++)
+        for (int l = 0; l < lane_count; l++)
+          link_return_pct[d][l] = 0;
+      cycles(24);
+      for (int d = 0; d < side_count; d++)
+        for (int l = 0; l < lane_count; l++) begin
+          check(link_expect[d][l].size() == 0 || link_count[d][l] == 0,
+                $sformatf("credit episode %0d: %s link out %0d keeps %0d credits while %0d flits wait", e,
+                          d ? "south" : "north", l, link_count[d][l], link_expect[d][l].size()));
+          if (e == 0)
+            check(link_received[d][l] - received_before[d][l] == link_init_credits[d][l],
+                  $sformatf("%s link out %0d sent %0d flits on %0d credits", d ? "south" : "north", l,
+                            link_received[d][l] - received_before[d][l], link_init_credits[d][l]));
+        end
+    end
+
+    // every count, with and without a credit arriving, with and without a flit leaving
+    for (int d = 0; d < side_count; d++)
+      for (int l = 0; l < lane_count; l++) begin
+        string missing;
+        missing = "";
+        for (int n = 0; n <= link_init_credits[d][l]; n++)
+          for (int c = 0; c < 2; c++)
+            for (int f = 0; f < 2; f++)
+              if (!counter_seen[d][l][n][c][f] && !(n == 0 && c == 0 && f == 1) && !(n == link_init_credits[d][l] && c))
+                missing = {missing, $sformatf(" %0d%s%s", n, c ? "+credit" : "", f ? "-flit" : "")};
+        check(missing == "", $sformatf("credit episodes left the %s link out %0d counter unseen at%s",
+                                       d ? "south" : "north", l, missing));
+        link_manual[d][l] = 0;
+        link_coupled[d][l] = 0;
+        link_idle_pct[d][l] = 0;
+      end
+  endtask
+
+  // Streams at full rate after bursts that take each counter down from full. Within a partition north in l
+  // feeds south out l and the reverse. Across partitions north in p feeds south out p + 1 through the east
+  // link, and south in p + 1 feeds north out p through the west link.
+  task automatic saturate_streams(bit across, int window, string step);
+    int source[$];
+    int exit_dir[$];
+    int exit_lane[$];
+    longint received_start[$];
+    for (int l = 0; l < lane_count; l++) begin
+      if (across && l == 7)
+        continue;
+      source.push_back(32 + l);
+      exit_dir.push_back(1);
+      exit_lane.push_back(across ? l + 1 : l);
+      source.push_back(across ? 41 + l : 40 + l);
+      exit_dir.push_back(0);
+      exit_lane.push_back(l);
+    end
+    repeat (3) begin
+      foreach (source[k])
+        repeat (8)
+          stream_token(source[k], exit_dir[k], exit_lane[k]);
+      cycles(30);
+    end
+    for (int c = 0; c < 100 + window; c++) begin
+      if (c == 100)
+        foreach (source[k])
+          received_start.push_back(link_received[exit_dir[k]][exit_lane[k]]);
+      foreach (source[k])
+        if (source_backlog(source[k]) < 6)
+          stream_token(source[k], exit_dir[k], exit_lane[k]);
+      cycles(1);
+    end
+    foreach (source[k])
+      check(link_received[exit_dir[k]][exit_lane[k]] - received_start[k] == window,
+            $sformatf("%s: %s link out %0d carried %0d flits in %0d cycles", step, exit_dir[k] ? "south" : "north",
+                      exit_lane[k], link_received[exit_dir[k]][exit_lane[k]] - received_start[k], window));
+    drain(2000, step);
+  endtask
+
+  task automatic stream_token(int src, int exit_dir, int exit_lane);
+    flit_t token;
+    logic [2:0] row;
+    row = exit_dir ? ROW + 1 + 3'(rng.below(4)) : 3'(rng.below(int'(ROW)));
+    token = new_token(src, 0, 8'(rng.next()), 10'(rng.next()), rng.below(2), 1, row, 3'(exit_lane), rng.below(4));
+    send(src, token);
+    expect_passing(token);
   endtask
 
   // PAIR LATENCY, SAME-PAIR STALL, R2
@@ -1462,6 +1738,86 @@ module opn_row_tb;
     drain(400, "R2 interleaved");
     chain_from_models();
     reg_read_check(A_ENTRIES, "ENTRIES");
+
+    eject_hold();
+    eject_rates();
+  endtask
+
+  // EJECT FIFOS
+  // Every port holds one word, then two, with a third token waiting behind them, while its ready is low.
+  // The hold check of the eject monitor runs every cycle. Then ready toggles every cycle.
+  task automatic eject_hold();
+    for (int i = 0; i < pe_count; i++)
+      ej_ready_pct[i] = 0;
+    cycles(4);
+    for (int words = 1; words <= 3; words++) begin
+      for (int i = 0; i < pe_count; i++)
+        send_modelled(i, new_token(i, 0, 8'hB0 + 8'(words), 10'(i), i % 2, 0, ROW, 3'(i / 4), 2'(i % 4)));
+      cycles(40);
+      for (int i = 0; i < pe_count; i++)
+        check(ej_valid[i], $sformatf("eject %0d: no word shown with %0d sent and ready low", i, words));
+    end
+    for (int i = 0; i < pe_count; i++)
+      ej_ready_pct[i] = 100;
+    drain(400, "eject ports held");
+
+    for (int i = 0; i < pe_count; i++)
+      ej_toggle[i] = 1;
+    for (int k = 0; k < 6; k++)
+      for (int i = 0; i < pe_count; i++)
+        send_modelled(i, new_token(i, 0, 8'hB8, 10'(k), k % 2, 0, ROW, 3'(i / 4), 2'(i % 4)));
+    drain(400, "eject ready toggling");
+    for (int i = 0; i < pe_count; i++)
+      ej_toggle[i] = 0;
+  endtask
+
+  // With ready high, one PE alone takes two words in every four cycles (a token leaves the queue only while
+  // the words held, in M1 and in M2 for its PE are fewer than two), and two PEs taking turns take one word a
+  // cycle between them. Checked for every PE and each neighbouring pair, in all partitions at once.
+  task automatic eject_rates();
+    for (int k = 0; k < 4; k++)
+      for (int pair = 0; pair < 2; pair++) begin
+        int count;
+        count = pair ? 24 : 16;
+        record_words = 1;
+        for (int i = 0; i < pe_count; i++)
+          word_cycle[i].delete();
+        for (int p = 0; p < 8; p++)
+          for (int n = 0; n < count; n++) begin
+            int src;
+            int pe;
+            src = p * 4 + (k + 2) % 4;
+            pe = (pair && n % 2) ? (k + 1) % 4 : k;
+            send_modelled(src, new_token(src, 0, 8'hB9, 10'(n), 0, 0, ROW, 3'(p), 2'(pe)));
+          end
+        drain(400, $sformatf("eject rate, PE %0d%s", k, pair ? " and the next" : " alone"));
+        record_words = 0;
+        for (int p = 0; p < 8; p++) begin
+          longint first;
+          longint last;
+          int seen;
+          int a;
+          int b;
+          a = p * 4 + k;
+          b = p * 4 + (k + 1) % 4;
+          seen = word_cycle[a].size() + (pair ? word_cycle[b].size() : 0);
+          if (seen != count) begin
+            fail($sformatf("eject rate: partition %0d PE %0d took %0d of %0d words", p, k, seen, count));
+            continue;
+          end
+          first = word_cycle[a][0];
+          last = word_cycle[a][word_cycle[a].size() - 1];
+          if (pair) begin
+            if (word_cycle[b][0] < first)
+              first = word_cycle[b][0];
+            if (word_cycle[b][word_cycle[b].size() - 1] > last)
+              last = word_cycle[b][word_cycle[b].size() - 1];
+          end
+          check(last - first == (pair ? count - 1 : 2 * count - 3),
+                $sformatf("eject rate: partition %0d, %0d words for PE %0d%s over %0d cycles, expected %0d", p, count,
+                          k, pair ? " and the next" : " alone", last - first + 1, pair ? count : 2 * count - 2));
+        end
+      end
   endtask
 
   // R1: contexts of equal class from two rows at one instruction never pair
@@ -1519,6 +1875,52 @@ module opn_row_tb;
       reg_write(A_FREE, {24'd0, own});
       reg_read_check(A_LIVE, "LIVE");
     end
+    alloc_sweep();
+  endtask
+
+  // ALLOCATION ORDER
+  // With every quota at 3, split s gives 3 * 2**s contexts, from index 0 up. Index 3 * 2**s and above is
+  // never the lowest free index of an open class, so indices 24 to 31 are never issued.
+  task automatic alloc_sweep();
+    for (int split = 3; split >= 0; split--) begin
+      int total;
+      int picks[4];
+      total = 3 << split;
+      chain_from_models();
+      reg_write(A_SPLIT, split);
+      reg_write(A_QUOTA, 32'hFFFF);
+      reg_write(A_CLASS_MASK, 32'hFF);
+      reg_write(A_LIMIT, split == 3 ? 32'd40 : 32'd32);
+      for (int k = 0; k <= total; k++)
+        reg_read_check(A_ALLOC, "ALLOC");
+      reg_read_check(A_LIVE, "LIVE");
+
+      // free from both ends and the middle, then allocate again in index order
+      picks = '{total - 1, 0, total / 2 + 1, 1};
+      foreach (picks[k])
+        reg_write(A_FREE, {24'd0, ROW, 5'(picks[k])});
+      reg_read_check(A_LIVE, "LIVE");
+      for (int k = 0; k < 5; k++)
+        reg_read_check(A_ALLOC, "ALLOC");
+
+      // odd classes only, quota 1, 2 or 3 by class, under a limit
+      if (split > 0) begin
+        for (int k = 0; k < 32; k++)
+          if (regs.live[k])
+            reg_write(A_FREE, {24'd0, ROW, 5'(k)});
+        reg_write(A_CLASS_MASK, 32'hAA);
+        reg_write(A_QUOTA, 32'hB6DB);
+        reg_write(A_LIMIT, split == 3 ? 32'd7 : 32'd32);
+        for (int k = 0; k < 9; k++)
+          reg_read_check(A_ALLOC, "ALLOC");
+        reg_read_check(A_LIVE, "LIVE");
+      end
+      for (int k = 0; k < 32; k++)
+        if (regs.live[k])
+          reg_write(A_FREE, {24'd0, ROW, 5'(k)});
+    end
+    reg_read_check(A_LIVE, "LIVE");
+    reg_read_check(A_STATUS, "STATUS");
   endtask
 
   // R7 and out of range for each split; the allocator under each split
@@ -1749,6 +2151,85 @@ module opn_row_tb;
     chain_from_models();
     reg_read_check(A_NOROOM, "NOROOM");
     reg_read_check(A_CLASH, "CLASH");
+
+    address_aliases();
+    counter_burst();
+  endtask
+
+  // ADDRESSES ABOVE THE MAP
+  // Each address bit above the map on its own, over registers that hold values other than 0
+  task automatic address_aliases();
+    logic [31:0] id;
+    bit done;
+    reg_access(0, A_ALLOC, '0, id, done);
+    check(done && id == regs.alloc(), $sformatf("ALLOC returned %08h", id));
+    for (int k = 4; k < 10; k++) begin
+      logic [9:0] high;
+      high = 10'(1 << k);
+      reg_read_check(high | A_ID, $sformatf("unlisted %03h", high | A_ID));
+      reg_read_check(high | A_LIMIT, $sformatf("unlisted %03h", high | A_LIMIT));
+      reg_read_check(high | A_CLASS_MASK, $sformatf("unlisted %03h", high | A_CLASS_MASK));
+      reg_read_check(high | A_ALLOC, $sformatf("unlisted %03h", high | A_ALLOC));
+      reg_read_check(high | A_LIVE, $sformatf("unlisted %03h", high | A_LIVE));
+      reg_write(high | A_SPLIT, 32'h3);
+      reg_write(high | A_LIMIT, 32'h5);
+      reg_write(high | A_FREE, id);
+      reg_read_check(A_SPLIT, "SPLIT");
+      reg_read_check(A_LIMIT, "LIMIT");
+      reg_read_check(A_LIVE, "LIVE");
+      reg_read_check(A_STATUS, "STATUS");
+    end
+    reg_write(A_FREE, id);
+    reg_read_check(A_LIVE, "LIVE");
+  endtask
+
+  // NOROOM AND CLASH COUNTS
+  // Partition 7 ends with 600 NOROOM events and every other one with 1,024, so every stage of the status
+  // chain ends with bit 9 of its sum set. CLASH ends at 75 per partition, 600 over the row. Out-of-range
+  // lookups rotate over the PEs, and each inject port clashes in sets of its own PE.
+  task automatic counter_burst();
+    int noroom_left[32];
+    int clash_left[32];
+    bit busy;
+    for (int p = 0; p < 8; p++) begin
+      int more_noroom;
+      int more_clash;
+      more_noroom = (p == 7 ? 600 : 1024) - match_model[p].noroom;
+      more_clash = 75 - match_model[p].clash;
+      for (int k = 0; k < 4; k++) begin
+        noroom_left[p * 4 + k] = more_noroom / 4 + int'(k < more_noroom % 4);
+        clash_left[p * 4 + k] = more_clash / 4 + int'(k < more_clash % 4);
+      end
+    end
+    do begin
+      busy = 0;
+      for (int src = 0; src < pe_count; src++) begin
+        if (noroom_left[src] + clash_left[src] > 0)
+          busy = 1;
+        if (inj_queue[src].size() < 3) begin
+          if (clash_left[src] > 0 && (noroom_left[src] == 0 || rng.chance(20))) begin
+            logic [9:0] instr;
+            bit side;
+            instr = 10'(clash_left[src] % 64);
+            side = rng.below(2);
+            send_modelled(src, new_token(src, 0, 8'hC0 + 8'(src), instr, side, 1, ROW, 3'(src / 4), 2'(src % 4)));
+            send_modelled(src, new_token(src, 0, 8'hC0 + 8'(src), instr, side, 1, ROW, 3'(src / 4), 2'(src % 4)));
+            clash_left[src]--;
+          end else if (noroom_left[src] > 0) begin
+            send_modelled(src, new_token(src, 0, 8'(rng.next()), 10'(128 + rng.below(896)), rng.below(2), 1, ROW,
+                                         3'(src / 4), 2'((src + noroom_left[src]) % 4)));
+            noroom_left[src]--;
+          end
+        end
+      end
+      cycles(1);
+    end while (busy);
+    drain(3000, "NOROOM and CLASH burst");
+    cycles(20);
+    chain_from_models();
+    reg_read_check(A_ENTRIES, "ENTRIES");
+    reg_read_check(A_NOROOM, "NOROOM");
+    reg_read_check(A_CLASH, "CLASH");
   endtask
 
   // CORE RESET ALONE (R4, R5, R6)
@@ -1792,6 +2273,7 @@ module opn_row_tb;
           reset_time = $realtime;
           generate_on = 0;
           flush_core_side();
+          queue_start_probes();
           cycles(reset_lengths[trial]);
           #0.17;
           rst_n = 1;
@@ -1822,6 +2304,18 @@ module opn_row_tb;
     plan_random_traffic(-1, skip);
     generate_on = 1;
     cycles(150);
+
+    // every eject FIFO full when the reset comes: its words must not outlive the reset
+    generate_on = 0;
+    axis_flush_half();
+    drain(3000, "traffic before the second core reset");
+    for (int i = 0; i < pe_count; i++)
+      ej_ready_pct[i] = 0;
+    for (int k = 0; k < 2; k++)
+      for (int i = 0; i < pe_count; i++)
+        send_modelled(i, new_token(i, 0, 8'hBA, 10'(k), 0, 0, ROW, 3'(i / 4), 2'(i % 4)));
+    cycles(40);
+    check(ej_valid == '1, $sformatf("eject valid %08h with two words held on every port", ej_valid));
     #0.4;
     rst_n = 0;
     generate_on = 0;
@@ -1859,6 +2353,8 @@ module opn_row_tb;
         cycles(20);
         #0.23;
         rst_n = 1;
+        for (int i = 0; i < pe_count; i++)
+          ej_ready_pct[i] = 100;
       end
     join
     drain(800, "first cycle after core reset");
@@ -2012,6 +2508,23 @@ module opn_row_tb;
         link_sent[d][l] = 0;
     measure_link_lane = -1;
     measure_match_port = -1;
+    start_seen = -1;
+    host_probe_offset = -1;
+    record_words = 0;
+    for (int i = 0; i < 32; i++)
+      ej_toggle[i] = 0;
+    for (int d = 0; d < 2; d++)
+      for (int l = 0; l < 8; l++) begin
+        link_manual[d][l] = 0;
+        link_return_pct[d][l] = 0;
+        link_coupled[d][l] = 0;
+        link_couple_at[d][l].delete();
+        link_count[d][l] = 0;
+        link_credit_before[d][l] = 0;
+      end
+    probe_east = 1;
+    foreach (ready_seen[p])
+      ready_seen[p] = -1;
     measure_from = 0;
     measure_to = 0;
     match_tag = 0;
