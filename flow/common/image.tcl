@@ -5,4 +5,4 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-save_image -resolution 0.12 $::env(IMAGE)
+save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE)

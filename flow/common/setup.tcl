@@ -17,15 +17,31 @@ foreach lef $::env(EXTRA_LEFS) {
   read_lef $lef
 }
 
-foreach vt $::env(VT_LIST) {
-  foreach group {AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz
-                 OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz
-                 SEQ_${vt}_SS_nldm_220123.lib} {
-    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[subst $group]
-  }
+# Stages up to placement time the slow corner alone; the clock tree and
+# routing stages add the fast corner for hold, and each view is written in a
+# session with its own corner only. %CORNER% in EXTRA_LIBS names the view
+# of a block at that corner.
+set corners ss
+if {[info exists ::env(LAYOUT_CORNERS)] && $::env(LAYOUT_CORNERS) ne ""} {
+  set corners $::env(LAYOUT_CORNERS)
 }
-foreach lib $::env(EXTRA_LIBS) {
-  read_liberty $lib
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+
+foreach corner $corners {
+  set tag [string toupper $corner]
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt $::env(VT_LIST) {
+    foreach group [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+                        OA_${vt}_${tag}_nldm_211120.lib.gz SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+                        SEQ_${vt}_${tag}_nldm_220123.lib] {
+      read_liberty {*}$corner_option $platform_dir/lib/NLDM/asap7sc7p5t_$group
+    }
+  }
+  foreach lib $::env(EXTRA_LIBS) {
+    read_liberty {*}$corner_option [string map [list %CORNER% $corner] $lib]
+  }
 }
 
 # NETLIST OR DATABASE
@@ -39,6 +55,23 @@ if {$::env(START_DB) eq ""} {
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+
+# ROUTER HOOKS
+# A router's own commands come in from LAYOUT_HOOKS; these empty ones keep
+# the stages on plain OpenROAD commands without it.
+proc tool_stage_settings {} {}
+proc tool_clock_tree_options {max_skew} {
+  return {}
+}
+proc tool_after_clock_tree {max_skew} {}
+proc tool_repair_design_options {} {
+  return {}
+}
+proc tool_routed_repair {rules setup_margin hold_margin} {}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
+tool_stage_settings
 
 # SAVE A STAGE
 proc save_stage {name} {

@@ -33,11 +33,16 @@ foreach chain $chains {
 }
 close $chain_report
 
+# PORT BUFFERS
+# Every switching port meets a buffer of its own, so the block's pins load
+# the row alike whatever logic lies behind them.
+buffer_ports
+
 # TIMED PLACEMENT
 global_placement -timing_driven -density $place_density
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin {*}[tool_repair_design_options]
 repair_timing -setup
 detailed_placement
 check_placement -verbose

@@ -1,9 +1,10 @@
 # PARTITION SETTINGS
-# Sizes are derived in the specification's floorplan section; the width
-# follows from the netlist's cell area.
+# Height and width follow from the netlist's area, the utilization and
+# the strip's aspect ratio.
+
+source $::env(FLOW_DIR)/common/strip.tcl
 
 set row_height 0.27
-set partition_rows 339
 set core_margin 0.27                      ;# one row on north and south keeps the rails inside the die
 set target_utilization 0.52               ;# cells, taps and macros over the core
 set width_step 0.432                      ;# common multiple of the site and M3 to M5 pitches
@@ -17,6 +18,20 @@ set macro_halo_north 4.0
 # LAYERS
 set signal_layers M2-M5
 set clock_layers M4-M5
+set layer_adjustment 0.10                 ;# the rows above the macros need every track
+
+# CLOCK TREE
+set clock_estimate_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_max_skew 25                     ;# ps, of the row's 100
+
+# TIMING REPAIR
+# Setup keeps room for what routing adds; hold inside the block reads a
+# few ps worse in flat timing of the row.
+set setup_margin 15
+set slew_margin 10                        ;# percent, sign-off's extraction loads the nets more
+set hold_margin 6
 
 # SCAN
 # Synchronizer stages stay plain flops and off the chains.
@@ -29,6 +44,16 @@ set tap_distance 20
 # POWER GRID
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+
+# ROUTING
+# Rows take the filler of their own threshold voltage.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${filler}_ASAP7_75t_$vt
+  }
+}
+set route_time_limit 1800                 ;# s, a route that has not converged by then stops
 
 # PINS
 set pin_keepout 0.2                       ;# clearance from straps on the pin layer

@@ -24,7 +24,7 @@ if {$count != 8} {
   error "floorplan: expected eight $partition_master instances, found $count"
 }
 set width [expr {$west_region + $count * $partition_width + ($count - 1) * $channel + $east_region}]
-puts [format "floorplan: strip %.3f x %.3f um, partitions %.3f wide" $width $height $partition_width]
+puts [format "floorplan: strip %.3f x %.3f um (%.2f:1), partitions %.3f wide" $width $height [expr {$width / $height}] $partition_width]
 
 # The partitions must fit in the core at initialization, so the core
 # starts as the die and the outer rows are removed after, which keeps the

@@ -48,7 +48,7 @@ close $chain_report
 global_placement -timing_driven -density $place_density
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin {*}[tool_repair_design_options]
 repair_timing -setup
 detailed_placement
 check_placement -verbose

@@ -2,17 +2,40 @@
 # The partitions set the height; the regions and channels are derived in
 # the specification's floorplan section.
 
+source $::env(FLOW_DIR)/common/strip.tcl
+
 set partition_master opn_part
 set width_step 0.432
 set core_margin 0.27
-set west_region 40.176                    ;# bridge, allocator, register port
-set channel 10.368                        ;# between partitions, at most 12 um
-set east_region 10.368                    ;# link ties and the scan turn
 set partition_halo 0.5
 
 # LAYERS
 set signal_layers M2-M7
 set clock_layers M4-M7
+set layer_adjustment 0.25
+
+# CLOCK TREE
+set clock_estimate_layers {M6 M7}
+set tree_buffer BUFx12_ASAP7_75t_R        ;# trunk and branches
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_max_skew 25                     ;# ps, top registers among themselves
+set delay_buffer BUFx2_ASAP7_75t_R
+set delay_line_length 1                   ;# measured flat against the partitions' registers
+
+# TIMING REPAIR
+set setup_margin 15
+set slew_margin 10                        ;# percent, sign-off's extraction loads the nets more
+set hold_margin 6
+
+# ROUTING
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${filler}_ASAP7_75t_$vt
+  }
+}
+set route_time_limit 1800                 ;# s, a route that has not converged by then stops
 
 # SCAN
 set scan_exclude {*sync.stage_q* *sync.sync_q*}

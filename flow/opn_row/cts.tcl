@@ -1,0 +1,177 @@
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/opn_row/setup.tcl
+source $::env(FLOW_DIR)/common/clock.tcl
+source $::env(FLOW_DIR)/common/reports.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# CLOCK WIRES
+# The trunk and branches run on M6 and M7 over the partitions.
+set_wire_rc -clock -layers $clock_estimate_layers
+
+# PLACES
+# Partition k's clock pin is in the middle of its west edge; channel k lies
+# between partitions k and k+1. Tree cells stand on the pins' height, in
+# the west region and in the channels.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition_master} {
+    lappend partitions $inst
+  }
+}
+set partitions [lsort -command {apply {{a b} {expr {[lindex [$a getOrigin] 0] - [lindex [$b getOrigin] 0]}}}} $partitions]
+lassign [[[lindex $partitions 0] findITerm clk] getAvgXY] found pin_x pin_y
+set tree_y [expr {double($pin_y) / $dbu}]
+
+proc channel_x {index} {
+  set east_partition [lindex $::partitions [expr {$index + 1}]]
+  return [expr {double([lindex [$east_partition getOrigin] 0]) / $::dbu - $::channel / 2}]
+}
+set west_x [expr {$west_region - $channel / 2}]
+
+# Tree cells are placed on the row grid and left free for legalization.
+proc tree_buffer {name x} {
+  set block [ord::get_db_block]
+  set site [expr {round(0.054 * $::dbu)}]
+  set row [expr {round(0.27 * $::dbu)}]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::tree_buffer] $name]
+  set x_dbu [expr {round($x * $::dbu / $site) * $site}]
+  set y_dbu [expr {round($::tree_y * $::dbu / $row) * $row}]
+  $inst setLocation $x_dbu $y_dbu
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Connects a driver's output to its loads (instance and pin name pairs).
+proc tree_net {name driver loads} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  [$driver findITerm Y] connect $net
+  foreach load $loads {
+    lassign $load inst pin
+    [$inst findITerm $pin] connect $net
+  }
+  return $net
+}
+
+# SINKS
+# The clock port's net keeps only the root buffer; the top's own registers
+# and gates move to a tap of their own.
+set clock_net [[$block findBTerm clk] getNet]
+set top_sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] ne $partition_master} {
+    lappend top_sinks $iterm
+  }
+  $iterm disconnect
+}
+
+# TRUNK
+# From the west pin to the middle channel between partitions 3 and 4,
+# with a repeater in each channel on the way.
+set middle [expr {[llength $partitions] / 2 - 1}]
+set trunk [list [tree_buffer clk_trunk_0 $west_x]]
+for {set k 0} {$k <= $middle} {incr k} {
+  lappend trunk [tree_buffer clk_trunk_[expr {$k + 1}] [channel_x $k]]
+}
+[[lindex $trunk 0] findITerm A] connect $clock_net
+for {set k 1} {$k < [llength $trunk]} {incr k} {
+  tree_net clk_trunk_net_$k [lindex $trunk [expr {$k - 1}]] [list [list [lindex $trunk $k] A]]
+}
+
+# BRANCHES
+# Each level halves the span, so the two wires of a node are equally long:
+# the middle channel feeds channels 1 and 5, these feed channels 0, 2, 4
+# and 6, and each of those feeds the partitions on either side of it.
+set level_1 [list [tree_buffer clk_branch_1_0 [channel_x 1]] [tree_buffer clk_branch_1_1 [channel_x 5]]]
+tree_net clk_branch_net_1 [lindex $trunk end] [lmap inst $level_1 {list $inst A}]
+set level_2 {}
+foreach parent $level_1 children {{0 2} {4 6}} index {0 1} {
+  set pair [lmap k $children {tree_buffer clk_branch_2_$k [channel_x $k]}]
+  tree_net clk_branch_net_2_$index $parent [lmap inst $pair {list $inst A}]
+  lappend level_2 {*}$pair
+}
+set top_tap [tree_buffer clk_top_tap [expr {$west_x - 2.0}]]
+foreach parent $level_2 k {0 2 4 6} {
+  set loads [list [list [lindex $partitions $k] clk] [list [lindex $partitions [expr {$k + 1}]] clk]]
+  if {$k == 0} {
+    lappend loads [list $top_tap A]
+  }
+  tree_net clk_partition_net_$k $parent $loads
+}
+
+# TOP REGISTERS
+# The top's registers hang on the node beside partitions 0 and 1, through
+# a tap, a short delay line and a tree of their own; together these match
+# the partitions' own insertion delay.
+set line_end $top_tap
+for {set k 0} {$k < $delay_line_length} {incr k} {
+  set inst [tree_buffer clk_delay_$k [expr {$west_x - 2.0 * ($k + 2)}]]
+  $inst swapMaster [[ord::get_db] findMaster $delay_buffer]
+  tree_net clk_delay_net_$k $line_end [list [list $inst A]]
+  set line_end $inst
+}
+set top_net [odb::dbNet_create $block clk_top]
+$top_net setSigType CLOCK
+[$line_end findITerm Y] connect $top_net
+set tree_nets [list clk_top [[[$block findBTerm reg_clk] getNet] getName]]
+foreach iterm $top_sinks {
+  $iterm connect $top_net
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    set gated [[[$iterm getInst] findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend tree_nets [$gated getName]
+    }
+  }
+}
+
+detailed_placement
+foreach inst [concat $trunk $level_1 $level_2 $top_tap] {
+  $inst setPlacementStatus FIRM
+}
+set_dont_touch [get_cells {clk_trunk_* clk_branch_* clk_top_tap clk_delay_*}]
+
+clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  {*}[tool_clock_tree_options $clock_max_skew]
+set_propagated_clock [all_clocks]
+
+# The trees behind the top's clock gates are built apart from the tree of
+# its free registers and stand one gate and two levels deeper. The gates
+# are moved up onto the tap's own net, which levels the two.
+foreach iterm $top_sinks {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    $iterm disconnect
+    $iterm connect $top_net
+  }
+}
+tool_after_clock_tree $clock_max_skew
+
+estimate_parasitics -placement
+tee -file $reports_dir/4_cts_clock.rpt {report_clock_latency -include_internal_latency -digits 1}
+tee -file $reports_dir/4_cts_clock.rpt -append {report_clock_skew -include_internal_latency -digits 1}
+foreach inst $partitions {
+  tee -file $reports_dir/4_cts_clock.rpt -append [list report_checks -to [get_pins [$inst getName]/clk] -path_delay max -format full_clock -unconstrained]
+}
+
+# PORT BUDGETS AFTER THE TREE
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin {*}[tool_repair_design_options]
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+stage_reports 4_cts
+corner_reports 4_cts
+
+constraint_gate 4_cts
+save_stage 4_cts
