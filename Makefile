@@ -8,7 +8,7 @@ include scripts/checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff
-CHECK_GROUPS ?= lock,design,bench
+CHECK_GROUPS ?= lock,design,bench,coverage,mutants
 
 .PHONY: all check check-function check-part-place check-early signoff signoff-part signoff-row
 

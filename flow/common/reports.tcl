@@ -34,11 +34,38 @@ proc report_vt_share {} {
 # CONSTRAINT GATE
 # An unconstrained endpoint, an unclocked register or an untimed port
 # stops the flow before the stage is saved; CONSTRAINT_GATE=0 only reports.
+# Raw resets are bounded by set_max_delay alone, which check_setup still
+# lists; the block's setup names them in async_ports, and only those names
+# are passed over.
 proc constraint_gate {stage} {
   tee -variable findings {check_setup -verbose}
   write_file_text $::reports_dir/${stage}_constraints.rpt $findings
-  if {[string match "*Warning*" $findings] && $::env(CONSTRAINT_GATE) ne "0"} {
-    error "$stage: constraints are incomplete, see ${stage}_constraints.rpt"
+  set open {}
+  set heading ""
+  foreach line [split $findings "\n"] {
+    if {[string match "Warning*" $line]} {
+      set heading $line
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    set exempt 0
+    foreach pattern $::async_ports {
+      if {[string match $pattern $name]} {
+        set exempt 1
+      }
+    }
+    if {!$exempt || $heading eq ""} {
+      lappend open "$heading $name"
+    }
+  }
+  if {[llength $open] > 0} {
+    puts "$stage: [llength $open] constraint findings, see ${stage}_constraints.rpt"
+    if {$::env(CONSTRAINT_GATE) ne "0"} {
+      error "$stage: constraints are incomplete: [lindex $open 0]"
+    }
   }
 }
 

@@ -57,3 +57,6 @@ set route_time_limit 1800                 ;# s, a route that has not converged b
 
 # PINS
 set pin_keepout 0.2                       ;# clearance from straps on the pin layer
+
+# CONSTRAINTS
+set async_ports {rst_n rst_n_out}       ;# bounded by set_max_delay alone
