@@ -96,6 +96,17 @@ port_budget output $link_percent {cfg_out_* stat_out_*}
 port_budget input $link_percent {scan_* test_mode}
 port_budget output $link_percent {scan_* test_mode_out}
 
+# HOLD AT THE ROW
+# Inputs driven from the row's pins or a neighbour partition take a -min of -50 ps, so that the block's hold repair
+# pads them for the row. Alone, the partition sees the 5% early and late derates over its own 368 ps of insertion;
+# in the row the reference and the capture register lie about 850 ps down the tree at SS, with no credit for the
+# common part of their clock paths, which costs 0.10 x (850 - 368) = 48 ps more. 50 ps is as much as the valid,
+# credit and status inputs take inside their 55% setup budgets (at 60 ps the block kept -34 ps of hold).
+set row_hold_margin 50
+set row_driven [get_ports -filter "direction == input" \
+  {inj_* ej_ready* nlink_* slink_* wlink_* elink_* cfg_in_* stat_in_* scan_east_in* scan_west_in*}]
+set_input_delay {*}$clk_reference -min -$row_hold_margin $row_driven
+
 # RESET
 if {$sdc_mode eq "func"} {
   # The raw mesh reset is asynchronous. It only clears the synchronizer and passes east to the next partition,

@@ -70,21 +70,28 @@ proc port_budget {clock_words clock_period direction percent patterns} {
   set_${direction}_delay {*}$clock_words -min 0 $ports
 }
 
-# Mesh links take the revision's 55% and inject inputs its 48% already. Shift mode gives every port 40%.
+# Mesh links take the revision's 55% and inject inputs its 48% already, except the flits and valids coming in on
+# the mesh links, which take the base revision's 45%. They go straight onto partition pins, and the partition pads
+# them for hold at the row; at 55% the window between setup and hold at SS is about 45 ps short (flat timing),
+# because the budget counts from the top's mean clock arrival with 5% derates over 950 ps of insertion.
+# Shift mode gives every port 40%.
 if {$sdc_mode eq "func"} {
   set link_percent 55
+  set link_data_percent 45
   set inject_percent 48
   set pe_percent 40
   set reg_percent 35
 } else {
   set link_percent 40
+  set link_data_percent 40
   set inject_percent 40
   set pe_percent 40
   set reg_percent 40
 }
 
 # NORTH AND SOUTH LINKS
-port_budget $clk_reference $clk_period input $link_percent {nlink_* slink_*}
+port_budget $clk_reference $clk_period input $link_data_percent {nlink_in_* slink_in_*}
+port_budget $clk_reference $clk_period input $link_percent {nlink_out_credit* slink_out_credit*}
 port_budget $clk_reference $clk_period output $link_percent {nlink_* slink_*}
 
 # INJECT
@@ -104,7 +111,12 @@ port_budget $reg_clk_reference $reg_clk_period input $reg_percent {reg_req reg_w
 port_budget $reg_clk_reference $reg_clk_period output $reg_percent {reg_rdata* reg_ack}
 
 # ROW STRAP
+# row_id is a strap that holds one value while the row runs. It keeps its clk budget into the configuration chain
+# head. The ID register on reg_clk reads it too, and a budget from the clk mean arrival means nothing to that
+# asynchronous clock, so the strap is bounded to one register port period toward reg_clk, with no hold check there.
 port_budget $clk_reference $clk_period input 40 {row_id*}
+set_max_delay -ignore_clock_latency $reg_clk_period -from [get_ports row_id*] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_ports row_id*] -to [get_clocks reg_clk]
 
 # SCAN AND TEST
 port_budget $clk_reference $clk_period input 40 {scan_en test_mode}

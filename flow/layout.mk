@@ -200,15 +200,10 @@ opn_row_check: $(ROW_DIR)/3_place.odb
 layout: opn_part_gds opn_part_views opn_row_gds opn_row_views
 
 # FLAT TIMING
-# The row with every partition copy in place, one corner a session, for
-# the skew across the block.
-$(ROW_DIR)/reports/flat_%.rpt: $(ROW_DIR)/final/opn_row.def $(PART_DIR)/final/opn_part.def $(FLOW_DIR)/common/flat_timing.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(LAYOUT_THREADS) VT_LIST="$(LAYOUT_VT)" LAYOUT_CORNERS=$* \
-	SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) SDC_FILE=$(ROW_SDC) \
-	PART_NETLIST=$(PART_DIR)/final/opn_part.v PART_SPEF=$(PART_DIR)/final/opn_part.spef \
-	ROW_NETLIST=$(ROW_DIR)/final/opn_row.v ROW_SPEF=$(ROW_DIR)/final/opn_row.spef REPORT=$@ \
-	  $(PNR) $(PNR_FLAGS) $(FLOW_DIR)/common/flat_timing.tcl > $(ROW_DIR)/logs/flat_$*.log 2>&1 \
-	  || { tail -20 $(ROW_DIR)/logs/flat_$*.log; exit 1; }
-
+# The own check of scripts/checks.mk on this build's routed netlists and
+# parasitics, in both modes at SS and FF.
 .PHONY: opn_row_flat
-opn_row_flat: $(ROW_DIR)/reports/flat_ss.rpt $(ROW_DIR)/reports/flat_ff.rpt
+opn_row_flat: $(ROW_DIR)/final/opn_row.def $(PART_DIR)/final/opn_part.def
+	$(MAKE) --no-print-directory -k check-flat CHECKS_DIR=$(ROW_DIR)/checks \
+	  CHECK_PART_NETLIST=$(PART_DIR)/final/opn_part.v CHECK_PART_SPEF=$(PART_DIR)/final/opn_part.spef \
+	  CHECK_ROW_NETLIST=$(ROW_DIR)/final/opn_row.v CHECK_ROW_SPEF=$(ROW_DIR)/final/opn_row.spef

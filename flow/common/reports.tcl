@@ -36,7 +36,7 @@ proc report_vt_share {} {
 # stops the flow before the stage is saved; CONSTRAINT_GATE=0 only reports.
 # Raw resets are bounded by set_max_delay alone, which check_setup still
 # lists; the block's setup names them in async_ports, and only those names
-# are passed over.
+# and inputs that no cell reads are passed over.
 proc constraint_gate {stage} {
   tee -variable findings {check_setup -verbose}
   write_file_text $::reports_dir/${stage}_constraints.rpt $findings
@@ -51,7 +51,7 @@ proc constraint_gate {stage} {
     if {$name eq ""} {
       continue
     }
-    set exempt 0
+    set exempt [unread_input $name]
     foreach pattern $::async_ports {
       if {[string match $pattern $name]} {
         set exempt 1
@@ -67,6 +67,17 @@ proc constraint_gate {stage} {
       error "$stage: constraints are incomplete: [lindex $open 0]"
     }
   }
+}
+
+# An input port that no cell reads (reg_wdata[31:16], s_axis_tlast of the
+# row) is listed as an unconstrained endpoint; it ends no path.
+proc unread_input {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+    return 0
+  }
+  set net [$bterm getNet]
+  return [expr {$net eq "NULL" || [llength [$net getITerms]] == 0}]
 }
 
 proc write_file_text {path text} {

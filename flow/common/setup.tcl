@@ -79,6 +79,43 @@ proc save_stage {name} {
   write_def $::results_dir/$name.def
 }
 
+# PORT BUFFERS
+# Every port that switches meets a buffer of its own. buffer_ports leaves
+# out the ports under case analysis, and repair can take a port buffer out
+# again, so each bare input gets one here and every port net is then kept
+# from repair. Clock ports are left to the tree.
+proc keep_port_buffers {buffer_cell} {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set added 0
+  set bare_outputs {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set buffered [expr {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 1 \
+      && [string match BUF* [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]}]
+    if {[$bterm getIoType] eq "INPUT" && !$buffered} {
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+        -buffer_name port_buffer -net_name port_net
+      incr added
+    } elseif {[$bterm getIoType] eq "OUTPUT" && !$buffered} {
+      lappend bare_outputs [$bterm getName]
+    }
+    $net setDoNotTouch 1
+  }
+  puts "port buffers: $added inputs buffered, [llength $bare_outputs] outputs without a buffer of their own"
+  if {[llength $bare_outputs] > 0} {
+    puts "port buffers: bare outputs [lrange $bare_outputs 0 9]"
+  }
+}
+
 # Straps are kept as dicts of add_pdn_stripe options.
 proc dict_args {settings} {
   set args {}

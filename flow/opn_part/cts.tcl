@@ -20,6 +20,20 @@ set sram_clocks [detach_clock_pins $sram_master clk]
 # CLOCK TREE
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}[tool_clock_tree_options $clock_max_skew]
 attach_clock_pins $sram_clocks
+
+# SRAM CLOCK BUFFERS
+# The nearest leaf driver can stand 20 to 40 um from a macro's clock pin,
+# which left 82 ps of clock slew there at TT against sign-off's 60 ps. Each
+# macro clock pin gets a buffer of its own beside it.
+set dbu [$block getDbUnitsPerMicron]
+foreach pair $sram_clocks {
+  set iterm [lindex $pair 0]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  insert_buffer -buffer_cell [lindex $clock_buffers 0] \
+    -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+    -buffer_name sram_clock -net_name sram_clock_net
+}
 tool_after_clock_tree $clock_max_skew
 
 estimate_parasitics -placement
@@ -34,18 +48,51 @@ tee -file $reports_dir/4_cts_clock.rpt -append {report_clock_skew -hold -digits 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
+# HOLD PADS AT THE ROW'S INPUTS
+# The inputs that the row drives carry extra hold margin (see the SDC).
+# Hold repair alone puts that delay in front of every register such an
+# input reaches, and ran out of buffers with over 8,000; it goes once
+# behind each port buffer instead, one delay cell a round while the port
+# misses hold and keeps the setup slack for another cell. The views are
+# written without the ports' drivers, so the pads are sized so too.
+estimate_parasitics -placement
+set_drive 0 [all_inputs]
+for {set round 0} {$round < $hold_pad_rounds} {incr round} {
+  set padded 0
+  foreach port [get_ports -filter "direction == input" $row_driven_inputs] {
+    set hold_path [find_timing_paths -from $port -path_delay min]
+    set setup_path [find_timing_paths -from $port -path_delay max]
+    if {[llength $hold_path] == 0 || [get_property $hold_path slack] >= $hold_margin
+        || [get_property $setup_path slack] < $hold_pad_setup_reserve} {
+      continue
+    }
+    set port_buffer_inst [[lindex [[[$block findBTerm [get_full_name $port]] getNet] getITerms] 0] getInst]
+    insert_buffer -buffer_cell $hold_pad_cell -net [get_nets -of_objects [get_pins [$port_buffer_inst getName]/Y]] \
+      -buffer_name hold_pad -net_name hold_pad_net
+    incr padded
+  }
+  puts "hold pads: round $round, $padded ports padded"
+  if {$padded == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+read_sdc $::env(SDC_FILE)
+
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin {*}[tool_repair_design_options]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # HOLD WITHOUT PORT DRIVERS
 # The views for the row are written without the ports' driving cells, whose
 # delay hides hold misses at the inputs; hold is repaired that way too.
 set_drive 0 [all_inputs]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 read_sdc $::env(SDC_FILE)
+
+keep_port_buffers $port_buffer
 
 # SCAN ENABLE TREE
 # The timer carries no slew on nets held by case analysis, so scan_en and

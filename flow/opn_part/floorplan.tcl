@@ -37,16 +37,17 @@ if {[llength $srams] != 4} {
 # The row is west region, partitions and channels and east region, and
 # must be strip_aspect times as long as it is high; each partition has area
 # A / u at height h. So aspect * h^2 - fixed * h - count * A / u = 0, whose
-# positive root is the height. It is rounded up to whole rows.
-set partition_area [expr {($cell_area + $macro_area) / $target_utilization}]
+# positive root is the height. It is rounded up to whole rows. A counts the
+# cells as they will be once routed.
+set partition_area [expr {($cell_area * $cell_growth + $macro_area) / $target_utilization}]
 set fixed_width [expr {$west_region + ($partition_count - 1) * $channel + $east_region}]
 set exact_height [expr {($fixed_width + sqrt($fixed_width ** 2 + 4 * $strip_aspect * $partition_count * $partition_area)) / (2 * $strip_aspect)}]
 set partition_rows [expr {int(ceil(($exact_height - 2 * $core_margin) / $row_height))}]
 set height [expr {$partition_rows * $row_height + 2 * $core_margin}]
 set width [expr {ceil($partition_area / $height / $width_step) * $width_step}]
 set row_width [expr {$fixed_width + $partition_count * $width}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, partition area at %.0f%% %.1f um2" \
-  $cell_area $macro_area [expr {100 * $target_utilization}] $partition_area]
+puts [format "floorplan: cells %.1f um2, %.1f um2 routed, macros %.1f um2, partition area at %.0f%% %.1f um2" \
+  $cell_area [expr {$cell_area * $cell_growth}] $macro_area [expr {100 * $target_utilization}] $partition_area]
 puts [format "floorplan: height %.3f um exact, %d rows, outline %.3f x %.3f um" $exact_height $partition_rows $width $height]
 puts [format "floorplan: row %.3f x %.3f um, aspect %.2f" $row_width $height [expr {$row_width / $height}]]
 

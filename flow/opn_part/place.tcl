@@ -37,6 +37,7 @@ close $chain_report
 # Every switching port meets a buffer of its own, so the block's pins load
 # the row alike whatever logic lies behind them.
 buffer_ports
+keep_port_buffers $port_buffer
 
 # TIMED PLACEMENT
 global_placement -timing_driven -density $place_density

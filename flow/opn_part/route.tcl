@@ -23,14 +23,16 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin {*}[tool_repair_design_options]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # HOLD WITHOUT PORT DRIVERS
 # The views for the row are written without the ports' driving cells, whose
 # delay hides hold misses at the inputs; hold is repaired that way too.
 set_drive 0 [all_inputs]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 read_sdc $::env(SDC_FILE)
+
+keep_port_buffers $port_buffer
 
 # SCAN ENABLE TREE
 # The timer carries no slew on nets held by case analysis, so scan_en and

@@ -7,6 +7,9 @@ source $::env(FLOW_DIR)/common/strip.tcl
 set row_height 0.27
 set core_margin 0.27                      ;# one row on north and south keeps the rails inside the die
 set target_utilization 0.52               ;# cells, taps and macros over the core
+# The clock tree, hold buffers, port buffers, repair and taps add to the
+# scan netlist's cell area; the outline is sized for the routed area.
+set cell_growth 1.34                      ;# routed cells and taps over the scan netlist's cells, measured
 set width_step 0.432                      ;# common multiple of the site and M3 to M5 pitches
 
 # MACROS
@@ -18,7 +21,7 @@ set macro_halo_north 4.0
 # LAYERS
 set signal_layers M2-M5
 set clock_layers M4-M5
-set layer_adjustment 0.10                 ;# the rows above the macros need every track
+set layer_adjustment 0.05                 ;# the rows above the macros need every track, and 0.10 overflowed with the hold pads
 
 # CLOCK TREE
 set clock_estimate_layer M5
@@ -32,6 +35,15 @@ set clock_max_skew 25                     ;# ps, of the row's 100
 set setup_margin 15
 set slew_margin 10                        ;# percent, sign-off's extraction loads the nets more
 set hold_margin 6
+set hold_buffer_percent 50                ;# the row's hold margin at the inputs takes thousands
+
+# HOLD PADS
+# Inputs driven from the row's pins or a neighbour partition, as the SDC
+# lists them for their hold margin.
+set row_driven_inputs {inj_* ej_ready* nlink_* slink_* wlink_* elink_* cfg_in_* stat_in_* scan_east_in* scan_west_in*}
+set hold_pad_cell HB2xp67_ASAP7_75t_R
+set hold_pad_rounds 12
+set hold_pad_setup_reserve 60             ;# ps of setup slack a port keeps before it takes another cell
 
 # SCAN
 # Synchronizer stages stay plain flops and off the chains.
@@ -56,7 +68,10 @@ foreach vt {R L SL} {
 set route_time_limit 1800                 ;# s, a route that has not converged by then stops
 
 # PINS
-set pin_keepout 0.2                       ;# clearance from straps on the pin layer
+set port_buffer BUFx2_ASAP7_75t_R
+# At 0.2 um a south pin over the macros beside a strap had no way out of
+# its gcell in global routing.
+set pin_keepout 0.3                       ;# clearance from straps on the pin layer
 
 # CONSTRAINTS
 set async_ports {rst_n rst_n_out}       ;# bounded by set_max_delay alone

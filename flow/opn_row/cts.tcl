@@ -107,11 +107,13 @@ foreach parent $level_2 k {0 2 4 6} {
 # a tap, a short delay line and a tree of their own; together these match
 # the partitions' own insertion delay.
 set line_end $top_tap
-for {set k 0} {$k < $delay_line_length} {incr k} {
+set k 0
+foreach cell $delay_line {
   set inst [tree_buffer clk_delay_$k [expr {$west_x - 2.0 * ($k + 2)}]]
-  $inst swapMaster [[ord::get_db] findMaster $delay_buffer]
+  $inst swapMaster [[ord::get_db] findMaster $cell]
   tree_net clk_delay_net_$k $line_end [list [list $inst A]]
   set line_end $inst
+  incr k
 }
 set top_net [odb::dbNet_create $block clk_top]
 $top_net setSigType CLOCK

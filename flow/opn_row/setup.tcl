@@ -20,8 +20,13 @@ set tree_buffer BUFx12_ASAP7_75t_R        ;# trunk and branches
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set clock_root_buffer BUFx12_ASAP7_75t_R
 set clock_max_skew 25                     ;# ps, top registers among themselves
-set delay_buffer BUFx2_ASAP7_75t_R
-set delay_line_length 1                   ;# measured flat against the partitions' registers
+# Delay line to the top's registers, measured flat against the partitions'
+# registers. Its last cell drives the top's clock gates and the root of its
+# register tree: a strong one keeps the gates' clock edge sharp, whose slow
+# edge had stretched their enable setup time to 94 ps. The light cells
+# ahead of it set the delay, so that the top's registers sit inside the
+# partitions' spread at SS.
+set delay_line {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
 
 # TIMING REPAIR
 set setup_margin 15
