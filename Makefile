@@ -12,7 +12,7 @@ CHECK_GROUPS ?= lock,design,bench,coverage,mutants
 
 .PHONY: all check check-function check-part-place check-early signoff signoff-part signoff-row
 
-all: opn_part_place opn_row_place
+all: layout
 
 # CONTINUOUS INTEGRATION
 # Function of both levels, the partition flow through global placement
@@ -33,9 +33,9 @@ check-early: opn_part_place synth-row
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the whole sign-off run of
 # the partition and of the row, one at a time.
-signoff: signoff-part signoff-row
+signoff: signoff-part signoff-row own-checks
 
-signoff-part:
+signoff-part: layout
 	$(SIGNOFF) run signoff/opn_part.toml --out $(SIGNOFF_OUT)/opn_part
 
 signoff-row: signoff-part

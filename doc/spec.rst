@@ -776,6 +776,36 @@ At the plan's outline the strip is 40 + 8 x 124 + 7 x 10 + 10 = 1,112 um by
 1,916 tracks (21%). The top routes and straps on M6 and M7 over the
 partitions.
 
+Outline at RTL freeze
+---------------------
+
+The RTL is frozen at commit 1fccbfc. The floorplan scripts size the
+partition for its routed cell area, which is the scan netlist's cell area
+times 1.34 (the growth measured from synthesis through routing, with the
+clock tree, repair and hold buffers), so that the routed partition holds
+52% of its core. With 2,632 um2 of scan-netlist cells, 3,527 um2 routed and
+2,809 um2 of macros, the partition needs 12,184 um2 at 52%, and the height
+equation above gives 95.40 um, rounded to 352 rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - width (um)
+     - height (um)
+     - die area (um2)
+   * - ``opn_part``
+     - 127.872
+     - 95.580
+     - 12,222
+   * - ``opn_row``
+     - 1,146.096
+     - 95.580
+     - 109,544
+
+The row is 40.176 + 8 x 127.872 + 7 x 10.368 + 10.368 = 1,146.096 um long,
+11.99 times its height. The routed partition reads 51.9% utilization.
+
 Clock tree
 ==========
 

@@ -1,0 +1,116 @@
+Runs
+====
+
+One row for each run that decided something. Setup and hold slack are at
+SS and FF with 5% OCV; "sign-off" marks figures from the sign-off command,
+the others come from the flow's own timing. Area is standard-cell area over
+the core, with the utilization that sign-off counts (cells, taps and macros).
+
+``signoff.csv`` is written by the sign-off command's ``--record`` option,
+and the pictures ``opn_part.png`` and ``opn_row.png`` by ``make
+opn_part_image opn_row_image``. The files under ``excerpts/`` are lines cut
+from the sign-off command's output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - synthesis, depth 3 to 6
+     - both
+     - netlist
+     - about 0 (estimate, ideal clocks)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - partition 1,528 to 2,255 um2
+     - 2026-12-19-depth.rst
+   * - placement, depth 4, 102.8 x 92.1 um
+     - opn_part
+     - global placement
+     - +42.2
+     - 0
+     - -3.2 (ideal clocks)
+     - 11% of gcells
+     - not routed
+     - 53.8%
+     - 2026-12-19-outline.rst
+   * - placement, depth 4
+     - opn_row
+     - global placement
+     - +32.6 (placement-stage partition views)
+     - 0
+     - not timed
+     - 0
+     - not routed
+     - 3,336 cells of its own
+     - 2026-12-19-outline.rst
+   * - depth 6, derived outline 117.9 x 88.8 um
+     - opn_part
+     - routed, GDS, views, whole sign-off run
+     - +32.9 (sign-off)
+     - 0
+     - +6.8 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 3,204 um2, 58.3%
+     - 2026-12-19-clock.rst, excerpts/opn_part-signoff-1.txt
+   * - depth 6 on the routed partition views
+     - opn_row
+     - routed, GDS, views
+     - -487.5 (row_id constraint); flat clk -2.4
+     - -1,847
+     - -93.3 (flat -65.6)
+     - 0
+     - 0 (router)
+     - 84,902 um2 with partitions, 90%
+     - 2026-12-19-clock.rst
+   * - outline sized for the routed area, -50 ps input hold margin, hold pads
+     - opn_part
+     - routed, GDS, views, whole sign-off run: SIGNOFF PASS
+     - +2.1 (sign-off)
+     - 0
+     - +6.3 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 3,444 um2, 51.9%
+     - 2026-12-20-partition-size.rst, 2026-12-20-row-input-hold.rst, excerpts/opn_part-signoff-2.txt
+   * - input hold margins from -35 to -80 ps
+     - opn_part
+     - clock tree (trials)
+     - -3.0 to -62.7
+     - down to -10,404
+     - +6.7 to -62.0
+     - n/a
+     - n/a
+     - 6,089 to 6,327 um2
+     - 2026-12-20-row-input-hold.rst
+   * - row_id bound, gate clock line, 45% link data inputs
+     - opn_row
+     - routed, GDS, views, sign-off without drc and function groups
+     - -29.0 (sign-off)
+     - -1,046 (flow)
+     - -26.5 (sign-off)
+     - 0
+     - 0 (router)
+     - 886 um2 of its own in 109,544 um2
+     - 2026-12-20-row-constraints.rst, excerpts/opn_row-signoff-2.txt
+   * - flat timing of the same build
+     - opn_row with partitions
+     - routed
+     - -66.1 at SS, +131.2 at FF
+     - -62,584 at SS
+     - +34.0 at SS, +8.2 at FF
+     - n/a
+     - n/a
+     - n/a
+     - 2026-12-20-row-input-hold.rst
