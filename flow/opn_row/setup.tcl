@@ -52,8 +52,8 @@ set tap_distance 20
 # POWER GRID
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
-set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set m7_strap {width 0.544 spacing 0.16 pitch 10.8 offset 1.0}
+set m6_strap {width 0.288 spacing 0.096 pitch 2.7 offset 0.513}
+set m7_strap {width 0.544 spacing 0.16 pitch 5.4 offset 1.0}
 
 # CONSTRAINTS
 set async_ports {rst_n reg_rst_n g_part*/rst_n}  ;# bounded by set_max_delay alone
