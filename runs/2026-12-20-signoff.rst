@@ -46,16 +46,17 @@ Row
 
 The first whole run of the row (excerpts/opn_row-signoff-1.txt) passed 25
 checks, DRC included (193 of 963 windows, 48 minutes). It failed on
-parasitics, electrical, slack and levels. On the build of commit bc27f14
-the layout and timing groups (excerpts/opn_row-signoff-2.txt) still fail on
-three:
+parasitics, electrical, slack and levels. On the final build every group
+but DRC, coverage, mutants and gate-level simulation ran
+(excerpts/opn_row-signoff-2.txt); the level check now passes on the signed-off
+partition, and three checks still fail:
 
 ::
 
     fail SS: 7360 of 14843 loaded nets have no or partial parasitics (unrouted or open?): ej_data[0], ...
     fail port_buffers: 7409 ports meet logic with no buffer or pad between: ej_data[0], ...
-    fail setup/func/SS: -0.028993 ns (at least 0), nlink_out_credit[1] to g_part[1].u_part/nlink_out_credit
-    fail hold/func/SS: -0.026479 ns (at least 0), slink_in_flit[132] to g_part[2].u_part/slink_in_flit[4]
+    fail setup/func/SS: -0.04559 ns (at least 0), nlink_out_credit[7] to g_part[7].u_part/nlink_out_credit
+    fail hold/func/SS: -0.030972 ns (at least 0), slink_in_flit[132] to g_part[2].u_part/slink_in_flit[4]
 
 The first two follow from the plan's floorplan, in which the row's north
 and south pins are the partitions' pins. The routing check traces those
@@ -71,5 +72,18 @@ pin-to-pin inputs a window about 60 ps short of the setup and hold needs
 together. Two attempts so far: the partition's -50 ps input hold margin
 with pads (hold from -93 to -26.5 ps), and the base revision's 45% on the
 incoming link data, which leaves the setup miss on the credit inputs alone
-(-29.0 ps). A shorter row tree, which shrinks the derated part, is the next
-attempt.
+(-29.0 ps, -45.6 ps after the grid change below moved the row's tree). A
+shorter row tree, which shrinks the derated part, is the next attempt.
+
+IR drop
+-------
+
+Once the partition's own run was found, the row counted its power
+(8 x 23.8 mW) and the static drop rose past the row's 1% share::
+
+    fail drop/VDD: 1.5556 % (at most 1), 10.9 mV at g_part[2].u_part (380.508, 69.32)
+
+With the partition's 0.41% that is 1.97% of the row's 2%, but the split
+gives each level 1%. The M6 straps now run at a 2.7 um pitch and the M7
+straps at 5.4 um (5.4 and 10.8 before), and the drop reads 0.82% (5.7 mV).
+DRC has not been run on the denser grid.

@@ -20,14 +20,14 @@ matching unit with four 256 x 64 SRAMs, eject stage) under the row top
 
 ## Targets and results
 
-Figures come from the build of commit bc27f14 (runs of 2026-12-20) unless
-the row names another. "Sign-off" is the `signoff` command's run; the
+Figures come from the build of commit 704bd5d's flow (runs of 2026-12-20)
+unless the row names another. "Sign-off" is the `signoff` command's run; the
 records in `runs/` give the reports.
 
 | target | specification | `opn_part` | `opn_row` |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 937 ps, slack >= 0 | +2.1 ps (sign-off, PASS) | -29.0 ps on pin-to-pin credit inputs (sign-off, open) |
-| hold at SS and FF | slack >= 0 | +6.3 ps at FF, +38.1 ps at SS (sign-off) | -26.5 ps on pin-to-pin link inputs (sign-off, open) |
+| core clock, setup at SS with 5% OCV | 937 ps, slack >= 0 | +2.1 ps (sign-off, PASS) | -45.6 ps on pin-to-pin credit inputs (sign-off, open) |
+| hold at SS and FF | slack >= 0 | +6.3 ps at FF, +38.1 ps at SS (sign-off) | -31.0 ps on pin-to-pin link inputs (sign-off, open) |
 | register port clock, scan shift | 5 ns, 10 ns | met (sign-off) | met (sign-off) |
 | port budgets, uncertainty, derates | limits file | sdc passes | sdc passes |
 | outline | 12:1 strip | 127.9 x 95.6 um | 1,146.1 x 95.6 um, 12.0:1 |
@@ -36,8 +36,8 @@ records in `runs/` give the reports.
 | layers | partition M1-M5, top to M7 | routing passes | routing passes |
 | SLVT share | at most 35% | 7.0% | 3.2% of its own cells, 6.9% of the row |
 | skew across the block | at most 100 ps | tree 8.7 ps | 96.9 ps at SS over register clock pins (flow measurement); own script open |
-| static IR drop | 1% per level | 0.41%, 23.8 mW with 2 mW per SRAM (sign-off) | passes (sign-off; partition power not included, estimate) |
-| DRC, LVS | clean | pass (sign-off) | pass on the 2026-12-19 build (sign-off); LVS passes on this build |
+| static IR drop | 1% per level | 0.41%, 23.8 mW with 2 mW per SRAM (sign-off) | 0.82% with the partitions' 190.5 mW (sign-off) |
+| DRC, LVS | clean | pass (sign-off) | LVS passes; DRC passed on the 2026-12-19 build, not rerun since the grid change |
 | cells | about 205,000 placed, 24,000 and 12,500 (estimates) | 12,120 synthesized, 21,688 placed | 3,537 synthesized, 5,720 placed of its own; row 100,497 synthesized and 179,224 placed (87% of 205,000) |
 | link rate, match rate | 100% | 100, 100 (testbench) | 100, 100 (testbench) |
 | pair latency | at most 5 cycles from leaving the router | 3 cycles (RTL assertion and testbench) | inject pin to eject valid 6 cycles |
@@ -59,7 +59,8 @@ Closed, with the sign-off command's figures:
   runs/excerpts/opn_part-signoff-2.txt and runs/signoff.csv).
 - The row `opn_row` is routed to GDS on the partition's routed views, with
   the symmetric clock tree of the plan. Placement, routing, LVS, grid,
-  power, IR, equivalence, structure, crossings, clocks and constraints pass.
+  power, IR (0.82%), equivalence, structure, crossings, clocks, constraints
+  and the partition's level pass.
 - Scan: eight chains through all partitions and back, and one chain of the
   `reg_clk` flops, shift in simulation; no control output is unknown after
   reset (own checks).
@@ -68,7 +69,7 @@ Open (listed in `signoff/pending`; the design is **not signed off**):
 
 - Row slack at the inputs that go straight onto partition pins: the row's
   derates over about 950 ps of clock insertion leave these paths a window
-  about 60 ps short (setup -29.0 ps, hold -26.5 ps).
+  about 60 ps short (setup -45.6 ps, hold -31.0 ps).
 - Row parasitics and port buffers: the row's pins lie on the partition pins,
   as planned, so the sign-off command finds those nets without parasitics
   and those ports without a top-level buffer. Both are listed as faults of
@@ -76,8 +77,11 @@ Open (listed in `signoff/pending`; the design is **not signed off**):
 - Own checks: flat setup at SS reads -66.1 ps on the credit inputs; the skew
   script counts clock-gate pins and derates (300.9 ps) where the spread over
   register clock pins is 96.9 ps.
-- The row's whole sign-off run on this build (its DRC takes about 50
-  minutes) has not been made; DRC passed on the 2026-12-19 build.
+- The row's whole sign-off run on this build has not been made. Every
+  group but DRC, coverage, mutants and gate-level simulation ran on it
+  (runs/excerpts/opn_row-signoff-2.txt); DRC (about 50 minutes at this
+  level) and gate-level simulation passed on the 2026-12-19 build, before
+  the row's strap density was doubled.
 - The row synthesizes to 100,497 cells and places 179,224 (scan, clock
   trees, repair and hold buffers included) against the estimate of 205,000,
   at the largest buffer depth (6). The RTL needs fewer cells than the plan
