@@ -4,7 +4,7 @@ Sign-off runs of both levels
 Partition
 ---------
 
-The first whole run (excerpts/opn_part-signoff-1.txt, build of 2026-12-19
+The first whole run (excerpts/opn_part-signoff-1.txt, an earlier build
 at depth 6) passed slack, DRC, LVS, IR, power, routing and both
 equivalence checks, and failed on three points:
 

@@ -34,10 +34,10 @@ records in `runs/` give the reports.
 | partition utilization | 52% | 51.9% routed (sign-off) | n/a |
 | channels | at most 12 um | n/a | 10.4 um |
 | layers | partition M1-M5, top to M7 | routing passes | routing passes |
-| SLVT share | at most 35% | 7.0% | 3.2% of its own cells, 6.9% of the row |
-| skew across the block | at most 100 ps | tree 8.7 ps | 96.9 ps at SS over register clock pins (flow measurement); own script open |
+| SLVT share | at most 35% | 7.0% | 3.2% of its own cells, 6.9% of the row (build before the grid change) |
+| skew across the block | at most 100 ps | tree 8.7 ps | 96.9 ps at SS over register clock pins (flow measurement, build before the grid change); own script open |
 | static IR drop | 1% per level | 0.41%, 23.8 mW with 2 mW per SRAM (sign-off) | 0.82% with the partitions' 190.5 mW (sign-off) |
-| DRC, LVS | clean | pass (sign-off) | LVS passes; DRC passed on the 2026-12-19 build, not rerun since the grid change |
+| DRC, LVS | clean | pass (sign-off) | LVS passes; DRC passed on an earlier build (runs/excerpts/opn_row-signoff-1.txt), not rerun since the grid change |
 | cells | about 205,000 placed, 24,000 and 12,500 (estimates) | 12,120 synthesized, 21,688 placed | 3,537 synthesized, 5,720 placed of its own; row 100,497 synthesized and 179,224 placed (87% of 205,000) |
 | link rate, match rate | 100% | 100, 100 (testbench) | 100, 100 (testbench) |
 | pair latency | at most 5 cycles from leaving the router | 3 cycles (RTL assertion and testbench) | inject pin to eject valid 6 cycles |
@@ -74,14 +74,15 @@ Open (listed in `signoff/pending`; the design is **not signed off**):
   as planned, so the sign-off command finds those nets without parasitics
   and those ports without a top-level buffer. Both are listed as faults of
   the command, with the checks that stand in.
-- Own checks: flat setup at SS reads -66.1 ps on the credit inputs; the skew
-  script counts clock-gate pins and derates (300.9 ps) where the spread over
-  register clock pins is 96.9 ps.
+- Own checks, on the build before the grid change: flat setup at SS reads
+  -66.1 ps on the credit inputs; the skew script counts clock-gate pins and
+  derates (300.9 ps) where the spread over register clock pins is 96.9 ps.
 - The row's whole sign-off run on this build has not been made. Every
   group but DRC, coverage, mutants and gate-level simulation ran on it
   (runs/excerpts/opn_row-signoff-2.txt); DRC (about 50 minutes at this
-  level) and gate-level simulation passed on the 2026-12-19 build, before
-  the row's strap density was doubled.
+  level) and gate-level simulation passed on an earlier build
+  (runs/excerpts/opn_row-signoff-1.txt), before the row's strap density was
+  doubled.
 - The row synthesizes to 100,497 cells and places 179,224 (scan, clock
   trees, repair and hold buffers included) against the estimate of 205,000,
   at the largest buffer depth (6). The RTL needs fewer cells than the plan
