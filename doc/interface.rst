@@ -113,10 +113,12 @@ port                  dir  width   edge          clock   budget (base, revision)
 ``cfg_in_row``        in   3       west          clk     55%
 ``cfg_in_col``        in   3       west          clk     55%
 ``cfg_in_split``      in   2       west          clk     55%
+``cfg_in_clear``      in   1       west          clk     55%
 ``cfg_out_valid``     out  1       east          clk     55%
 ``cfg_out_row``       out  3       east          clk     55%
 ``cfg_out_col``       out  3       east          clk     55%, column + 1
 ``cfg_out_split``     out  2       east          clk     55%
+``cfg_out_clear``     out  1       east          clk     55%
 ``stat_in_entries``   in   14      east          clk     55%
 ``stat_in_noroom``    in   16      east          clk     55%
 ``stat_in_clash``     in   16      east          clk     55%
@@ -145,7 +147,14 @@ may change at any time.
   ``cfg_in_valid`` is high at the partition.
 * ``ej_valid`` is high while the eject FIFO of that PE holds a word. It rises
   3 cycles after the token leaves the matching unit's input queue when the
-  FIFO was empty.
+  FIFO was empty. The FIFO has four entries, and a PE that holds ``ej_ready``
+  high can take a word every cycle.
+* A PE must drive ``ej_ready`` independently of its own ``inj_ready``. Its
+  ``ej_ready`` must never wait for one of its injections to be accepted, and
+  the PE must hold the tokens that it has made and not yet injected. The row
+  holds only a fixed number of tokens between a PE's inject and eject ports,
+  so a PE that waits can stop the row for good. ``spec.rst`` derives the
+  storage that this needs in the PE.
 * ``m_axis_tdata``, ``m_axis_tkeep`` and ``m_axis_tlast`` are stable while
   ``m_axis_tvalid`` waits for ``m_axis_tready``.
 
@@ -264,6 +273,10 @@ edge.
   register port reset.
 * If the host lowers ``reg_req`` before ``reg_ack`` rises, the access still
   completes inside the row, but no ``reg_ack`` is raised.
+* The core acknowledges a CLEAR write 272 ``clk`` cycles after it executes
+  it, where a plain write is acknowledged at the execute edge. ``reg_ack``
+  therefore rises about 255 ns (51 ``reg_clk`` cycles) later than for a plain
+  write, when the stores of all eight partitions are clear.
 
 Configuration and status chains
 -------------------------------
@@ -274,18 +287,25 @@ status outputs are the registered sum of the status inputs and the
 partition's own counters (valid entries 0 to 1,024, NOROOM and CLASH counts
 modulo 2^16).
 
+``cfg_in_clear`` is high for one cycle per CLEAR write and passes east one
+stage a cycle like the rest of the word. A partition whose own stage holds it
+clears its store, holding its matching input queue meanwhile, with the cycles
+given under Store clear in ``spec.rst``. Partition 7's ``cfg_out_clear`` is
+left unconnected in the row, as are its other ``cfg_out`` ports.
+
 Registers
 =========
 
 Addresses are 32-bit words. Reserved bits read 0 and ignore writes. Addresses
 not listed read 0, ignore writes, and are acknowledged like core registers.
-Writes to read-only registers, ALLOC included, are ignored, and a read of FREE
-returns 0. A write to ID is ignored and returns 0.
+Writes to read-only registers, ALLOC included, are ignored, and reads of FREE
+and CLEAR return 0. A write to ID clears ID.aborted if ``reg_wdata[4]`` is 1,
+ignores the other bits, and returns 0.
 
 =======  ==========  ==============  ===========  ==================================
 address  name        access          clock        purpose
 =======  ==========  ==============  ===========  ==================================
-0x000    ID          R               ``reg_clk``  identification and core reset
+0x000    ID          R, W1C          ``reg_clk``  identification, core reset, aborted access
 0x001    SPLIT       RW              ``clk``      split of the matching index
 0x002    STATUS      R, W1C          ``clk``      error flags
 0x003    LIMIT       RW              ``clk``      most live contexts in the row
@@ -297,6 +317,7 @@ address  name        access          clock        purpose
 0x009    ENTRIES     R               ``clk``      waiting operands in the row
 0x00A    NOROOM      R               ``clk``      NOROOM events in the row
 0x00B    CLASH       R               ``clk``      CLASH events in the row
+0x00C    CLEAR       W               ``clk``      clear the matching stores of the row
 =======  ==========  ==============  ===========  ==================================
 
 
@@ -305,7 +326,8 @@ register    bits   field            reset            meaning
 ==========  =====  ===============  ===============  =================================================================
 ID          31:16  id               0x0C4E           constant
 ID          15:8   version          0x01             constant
-ID          7:4    (zero)           0
+ID          7:5    (zero)           0
+ID          4      aborted          0                set when a request held through a register port reset is answered with all ones, write 1 to clear
 ID          3:1    row              ``row_id``       the strap
 ID          0      core_reset       1 in core reset  1 from the assertion of ``rst_n`` until 2 ``reg_clk`` edges after it rises
 SPLIT       1:0    split            0                write refused unless the row has no live context and ENTRIES is 0
@@ -322,6 +344,7 @@ LIVE        31:0   live             0                bit *i* set while index *i*
 ENTRIES     13:0   entries          0                valid entries over the row's eight stores
 NOROOM      15:0   noroom           0                wrapping count over the row
 CLASH       15:0   clash            0                wrapping count over the row
+CLEAR       31:0   (ignored)                         a write clears the stores of every partition of the row
 ==========  =====  ===============  ===============  =================================================================
 
 
@@ -338,8 +361,9 @@ closes its class, until frees bring the count down.
 A SPLIT write is checked at the cycle in which the core executes it, against
 the live count and against ENTRIES from partition 0's registered status
 output. ENTRIES, NOROOM and CLASH come through the status chain and lag the
-stores by up to nine cycles. The counts cannot be cleared except by a core
-reset.
+stores by up to nine cycles. NOROOM and CLASH are cleared only by a core
+reset. After a CLEAR write ENTRIES reads 0 from the 18th ``clk`` edge after
+the core executes it at the latest, well before the acknowledge.
 
 Resets at the ports
 ===================
@@ -408,10 +432,13 @@ Register port reset (``reg_rst_n``) alone:
      - after the release
    * - ``reg_ack``
      - 0, the pending access gets no ``reg_ack``
-     - normal, and a request raised in the first ``reg_clk`` cycle after the release is served if ``reg_req`` was low in a cycle of the reset
+     - normal, and a request raised in the first ``reg_clk`` cycle after the release is served if ``reg_req`` was low in a cycle of the reset. A request held high through the whole reset is aborted and gets ``reg_ack`` at once, as given below.
    * - ``reg_rdata``
      - 0
-     - normal
+     - normal, 0xFFFF_FFFF for a request held through the reset
+   * - ID.aborted
+     - 0
+     - set by a request held through the reset
    * - core ports
      - unaffected
      - unaffected
@@ -422,10 +449,22 @@ command completes (an ALLOC commits, a FREE frees), otherwise nothing
 happens, so the access takes effect once or not at all. Core registers are
 unaffected. A requester reset with ``reg_rst_n`` lowers its request, and its
 first request after the release is served, even one raised in the first
-``reg_clk`` cycle. A request held high through the whole reset is not served,
-and no ``reg_ack`` follows, until ``reg_req`` falls and rises again. Software
-that resets the register port alone reads LIVE to recover a lost ALLOC before
-it allocates or frees again.
+``reg_clk`` cycle.
+
+A request whose ``reg_req`` is high at every ``reg_clk`` edge at which the
+front end is held in reset, from the first edge after ``reg_rst_n`` falls to
+the second edge after it rises, is aborted. The front end answers it at the
+third edge after ``reg_rst_n`` rises, the first after its synchronizer
+releases, with ``reg_ack`` high and ``reg_rdata`` = 0xFFFF_FFFF. It does not
+pass the request to the core, and it sets ID.aborted. ``reg_ack``
+falls at the first edge that samples ``reg_req`` low, as for any access, and
+the next request is served normally. An aborted ALLOC reads as a failure.
+Whether the core had acted on the access before the reset is not known to the
+host.
+
+Software that resets the register port alone, or that sees an aborted access,
+reads LIVE to recover a lost ALLOC and frees an orphaned ID with FREE before
+it allocates again. It then writes ID with bit 4 set to clear ID.aborted.
 
 Where requests meet
 ===================
@@ -446,7 +485,10 @@ Matching store
 * For one context and instruction, a left operand then a right operand give
   one PAIR. Left, left gives a CLASH with both operands and leaves the set
   empty for that instruction. Left, left, right gives a CLASH, then stores the
-  right operand.
+  right operand, which stays until it pairs or a CLEAR removes it.
+* A token that reaches the matching unit during a clear waits in the input
+  queue, and in the router once the queue is full, and is matched against the
+  cleared store afterwards, in its order.
 * A third context in a set whose two ways are held by other tags gives
   NOROOM. It cannot happen while the quotas of every class add up to at most
   two over the mesh.
@@ -457,11 +499,11 @@ Eject ports
 * At most one word is written into an eject FIFO a cycle, and a port presents
   at most one word a cycle. Words for one PE leave in the order their tokens
   left the input queue, with ``seq`` counting up by one.
-* One PE receives at most one word every two cycles, even with ``ej_ready``
-  held high.
-* A PE that holds ``ej_ready`` low fills its FIFO. The next token for it then
-  stops at the head of the input queue, with every token behind it, until the
-  PE takes a word.
+* One PE with ``ej_ready`` held high receives one word a cycle when every
+  token goes to it, as long as consecutive lookups use different bank pairs.
+* A PE that holds ``ej_ready`` low fills its four entries. The next token for
+  it then stops at the head of the input queue, with every token behind it,
+  until the PE takes a word. No word is lost.
 
 Matching pipeline order
 -----------------------
@@ -491,7 +533,16 @@ Register port and allocator
 * A FREE of the ID that the last ALLOC returned is served like any other.
 * A FREE does not check for operands of the context still waiting. A later
   context with the same ID could pair with them, so software frees a context
-  only when its operands have left the stores.
+  only when none of its tokens waits in a store or is in flight. After a
+  CLASH word the stores may hold an operand of a freed context, and software
+  writes CLEAR before it reuses that context's class.
+* A CLEAR write is served like any other access and is acknowledged only when
+  every store of the row is clear. Software writes it only with the mesh idle
+  (no token waiting in any queue or in flight) and with no live context that
+  has an operand waiting in the row, because it removes every waiting operand.
+  The outcome for a token in flight during the clear is the one given under
+  Matching store. A CLEAR while an operand of a live context waits loses that
+  operand, and its partner is later stored and waits for good.
 * A SPLIT write while the row has a live context, or while ENTRIES is not 0,
   is refused and acknowledged. SPLIT keeps its value and STATUS.split_refused
   is set. An accepted write reaches the partitions over the configuration
@@ -506,6 +557,8 @@ Status flags
 * A write of 1 to a STATUS bit in the cycle in which a new keep error sets it
   leaves the bit set, so no error is lost. The other two flags come from
   register accesses and cannot meet a clear.
+* ID.aborted is set and cleared by register accesses only, one at a time, so
+  a set and a clear never meet.
 
 AXI4-Stream
 -----------

@@ -25,7 +25,7 @@ Each partition is one mesh node. It contains:
   outputs
 * a matching unit with four 256 x 64 SRAM macros arranged as two bank pairs,
   each pair a 2-way store of 256 sets, holding up to 1,024 waiting operands
-* an eject stage with one two-entry FIFO per south PE, on 96-bit valid/ready
+* an eject stage with one four-entry FIFO per south PE, on 96-bit valid/ready
   ports
 * one stage of the configuration chain and one of the status chain
 
@@ -343,8 +343,9 @@ The head of the input queue leaves in a cycle only when all of these hold:
 
 * The eject FIFO of its ``dst_pe`` has room. The words it holds at the start
   of the cycle, plus a token for that PE in M1, plus a word for that PE in M2,
-  must be fewer than 2. A word that the PE takes in the same cycle does not
+  must be fewer than 4. A word that the PE takes in the same cycle does not
   count as room, and a token in M1 counts even if it will be stored.
+* The store is not being cleared (see Store clear).
 * It is not held by the same-pair stall. A lookup whose bank pair
   (``instr[0]``) is that of the lookup now in M1 waits one cycle, and every
   token behind it waits too. It then reads after the first token's write, so
@@ -352,19 +353,24 @@ The head of the input queue leaves in a cycle only when all of these hold:
   never cause a stall.
 
 With this rule an eject FIFO is never written while full. The matching model
-found both conditions to be needed.
+found the first two conditions to be needed.
 
-The rule has two limitations.
+The rule is computed from registers alone: the FIFO occupancy and the valid
+and PE fields of M1 and M2. The FIFO depth follows from the pipeline. A word counts against its FIFO from
+the cycle after its token leaves the queue (M1) until the cycle in which the
+PE takes it, which is *t* + 3 at the earliest. A PE with ``ej_ready`` held
+high therefore has at most three words counted against it at the start of any
+cycle, so with four entries the head for that PE can leave every cycle. One
+PE then receives one word a cycle, and the unit absorbs one token a cycle
+whatever the ``dst_pe`` of consecutive tokens. With two entries the same PE
+would get one word every two cycles.
 
-* One PE with ``ej_ready`` held high receives at most one word every two
-  cycles, because two words are in flight and the next token for that PE may
-  leave only when the first has left the FIFO. The unit still absorbs one
-  token a cycle when ``dst_pe`` rotates over the four PEs.
-* A PE that holds ``ej_ready`` low stops the whole queue once its FIFO is
-  full, then the router's local output and the mesh behind it.
+A PE that holds ``ej_ready`` low stops the whole queue once its FIFO is full,
+then the router's local output and the mesh behind it. No word is lost and
+the order and ``seq`` are kept.
 
-Clear after reset
------------------
+Store clear
+-----------
 
 After reset the unit writes every entry invalid, all four macros together.
 Counting the first rising edge with the synchronized reset high as edge 0, it
@@ -378,6 +384,24 @@ that samples it. A dequeue credit has priority, and a start credit that meets
 one waits a cycle. Tokens for the local matching unit wait in the router
 meanwhile, and tokens passing through the partition are not held up.
 
+A write of the CLEAR register starts the same clear again in every partition.
+The top sends a one-cycle pulse down the configuration chain. Counting the
+edge at which a partition's own stage loads the pulse as edge 0, the unit
+writes set *k* of all four macros at edge *k* + 2 (*k* = 0 to 255), and sets
+its valid-entry count to 0 at every edge of the clear (edges 2 to 257). The
+NOROOM and CLASH counts are kept. The head of the input queue does not leave
+from the cycle in which the stage holds the pulse until the last set has been
+written, so no lookup meets the clear. Tokens that arrive meanwhile wait in
+the queue and then in the router, and are matched against the cleared store
+afterwards. No start credits are returned again, since the router's counter
+still holds the credits of the free slots. A pulse that arrives during a
+clear starts it again from set 0.
+
+The clear leaves the eject FIFOs and the words in M1 and M2 alone. A token in
+M1 in the cycle of the pulse has its write done before set 0 is cleared, and
+its effect on the count is overridden, so the store and the count agree when
+the clear ends.
+
 Counters
 --------
 
@@ -386,7 +410,8 @@ row. They reset to 0, change at the end of M2, and show the token from
 *t* + 3.
 
 * valid entries, 11 bits, up by one on a store and down by one on a PAIR or a
-  CLASH, never wrapping (0 to 1,024)
+  CLASH, never wrapping (0 to 1,024), and held at 0 during a clear started by
+  CLEAR
 * NOROOM events, 16 bits, wrapping, counting out-of-range lookups and lookups
   that find both ways held
 * CLASH events, 16 bits, wrapping, counting CLASH words
@@ -394,20 +419,61 @@ row. They reset to 0, change at the end of M2, and show the token from
 Eject stage
 ===========
 
-Each south PE has a two-entry FIFO. ``ej_data`` and ``ej_valid`` come from
-registers. A word stays on the port until the PE takes it with ``ej_ready``.
-``seq`` is the count of earlier words on that port, modulo 32, assigned when
-the word is written into the FIFO. A store produces no word.
+Each south PE has a four-entry FIFO. Its entries shift towards the head on a
+pop, so ``ej_data`` and ``ej_valid`` come straight from the head registers. A
+word stays on the port until the PE takes it with ``ej_ready``. ``seq`` is the
+count of earlier words on that port, modulo 32, assigned when the word is
+written into the FIFO. A store produces no word.
+
+Storage in the PE
+-----------------
+
+A PE that turns eject words into new tokens closes a loop through the row:
+its tokens go into its inject FIFO, through the mesh and the matching unit,
+and come back on its eject port. The network holds only a fixed number of
+tokens on this loop. At ``DEPTH`` = 6, on the way from a PE back to an eject
+port of its own partition, these are:
+
+==============================================  ======
+place                                           tokens
+==============================================  ======
+inject FIFO                                     6
+local output register of the router             1
+matching input queue                            6
+M1 and M2                                       2
+eject FIFO                                      4
+total                                           19
+==============================================  ======
+
+Every mesh hop on the way adds an output register and an input buffer, 7
+tokens.
+
+A program can have more tokens outstanding than that. Take a fan-out tree in
+which every SINGLE word that a PE takes makes it inject two bypass tokens. A
+tree of *N* leaves can have up to *N* tokens outstanding, and this holds for
+every live context that runs such a tree. Over the mesh there are at most two
+live contexts per class, so at most 2^(*s* + 1) contexts (16 at split 3), and
+never more than eight times LIMIT. If a PE made ``ej_ready`` wait until its
+own injections were accepted, the loop would fill and the row would stop for
+good once the outstanding tokens passed the 19 (or more with hops) that the
+network holds.
+
+The PE must therefore take eject words independently of ``inj_ready`` and keep
+the tokens that it has made and not yet injected. The bound on those tokens
+is a property of the program, not of the row, and the storage of the PE must
+cover it. For example, a 32-leaf tree in each of 16 live contexts needs room
+for 512 tokens. The port rule is stated in ``interface.rst``.
 
 Configuration and status chains
 ===============================
 
 The configuration chain runs west to east, one register stage per partition.
-Its word is valid, row (3 bits), column (3 bits) and split (2 bits). The head
-in the top drives valid (from a register that is 0 in reset and 1 after),
-``row_id``, column 0 and the SPLIT register. Each
-stage registers its input, uses the registered word as its own configuration,
-and passes it east with the column incremented by one.
+Its word is valid, row (3 bits), column (3 bits), split (2 bits) and clear
+(1 bit). The head in the top drives valid (from a register that is 0 in reset
+and 1 after), ``row_id``, column 0, the SPLIT register and the clear pulse
+of a CLEAR write. Each stage registers its input, uses the registered word as
+its own configuration, and passes it east with the column incremented by one.
+The clear bit is high in a stage for one cycle per CLEAR write.
 
 The valid bit resets to 0 in every stage. Until its stage holds a valid word, a
 partition keeps ``inj_ready`` low and returns no credits, so no token is ever
@@ -472,14 +538,44 @@ An allocation is a read of ALLOC. It returns the lowest free index whose class
 is permitted and below its quota in this row, provided the number of live
 contexts in the row is below LIMIT. Otherwise it returns a failure. A free is
 a write of FREE. A free with another row's field, or of an ID that is not
-live, is ignored and sets STATUS.free_error. Software frees a context only
-after all its operands have left the stores.
+live, is ignored and sets STATUS.free_error.
 
 A write of SPLIT is accepted only while the row has no live context and the
 status chain reports an empty store. Otherwise it is refused and sets
 STATUS.split_refused. The split must be equal in all rows, and software
 changes it only with the mesh idle, because the status chain lags by several
 cycles and does not see tokens in flight.
+
+Freeing and clearing
+--------------------
+
+A context may be freed only when none of its tokens waits in a store or is in
+flight. The row does not check this. A FREE leaves any operand of the context
+where it is, and a later context that gets the same ID would pair with it.
+
+A correct program leaves no operand behind, but a program error can. A side
+clash (left, left, right for one context and instruction) gives a CLASH word
+for the second left operand, and the right operand then finds the set empty
+and is stored. Software that sees a CLASH word must clear the stores before it
+reuses the class of that context.
+
+The CLEAR register does this. A write of CLEAR makes every partition of the
+row write its 1,024 entries invalid, as after reset, and sets ENTRIES to 0.
+It keeps the NOROOM and CLASH counts, the allocations and the other
+registers. The core acknowledges the write only after every partition has
+finished. Software writes CLEAR only when the mesh is idle (no token waiting
+in any queue or in flight) and no live context has an operand waiting in the
+row, because the clear removes every waiting operand whatever its class. A
+live context whose operands have all paired is not affected. A CLEAR acts on
+its own row only, and the operands of a context can wait in any row, so
+software writes CLEAR in every row that delivered a CLASH word.
+
+The core loads the pulse into the chain head at the edge at which it executes
+the write, and partition *i*'s stage loads it *i* + 1 edges later. Partition
+7 therefore writes its last set 265 edges after the execute edge. The core
+raises its acknowledge 272 ``clk`` edges after the execute edge, which leaves
+7 edges of margin. A plain write is acknowledged at the execute edge, so a
+CLEAR write takes about 255 ns longer.
 
 Register port
 -------------
@@ -528,8 +624,9 @@ domain may still be taking.
 
 The core acts on a request only when it is idle, its allocator is idle, and it
 has seen the request low since its own reset or its last action. The front end
-takes a request only after it has seen ``reg_req`` low at some edge during or
-since its own reset, and raises a new request to the core only after it has
+serves a request only after it has seen ``reg_req`` low at some edge during or
+since its own reset (a request held through the reset is aborted, see below),
+and raises a new request to the core only after it has
 seen the acknowledge low. No access is therefore served twice. The register
 handshake model fails without the core's rule or without the wait for the
 acknowledge low.
@@ -604,19 +701,26 @@ A register port reset alone (``reg_rst_n`` low, ``rst_n`` high) has these
 effects.
 
 * The front end is cleared. ``reg_ack`` and ``reg_rdata`` are 0, and the
-  pending access gets no acknowledge.
+  pending access gets no acknowledge during the reset.
 * The core sees the reset through its own synchronizer and drops its
   acknowledge and its record of having seen the request low. If it had
   already captured the command, the command completes (an ALLOC commits, a
   FREE frees). Otherwise nothing happens. The access takes effect once or not
   at all, and software reads LIVE to recover a lost ALLOC.
 * Tokens, core registers and the allocator are untouched.
-* After the release the front end takes a request only once it has seen
+* After the release the front end serves a request normally once it has seen
   ``reg_req`` low at some edge during or since the reset. A host that has
   ``reg_req`` low in at least one ``reg_clk`` cycle of the reset can raise a
   request in the first ``reg_clk`` cycle after ``reg_rst_n`` rises, and it is
-  served. A request held high through the whole reset is not served until
-  ``reg_req`` falls and rises again.
+  served.
+* A request held high through the whole reset is aborted. It may be one that
+  the core has already served, so serving it again could repeat an
+  allocation, and waiting for ``reg_req`` to fall would hang a four-phase
+  host. The front end answers it as soon as it leaves reset, with ``reg_ack``
+  and ``reg_rdata`` = 0xFFFF_FFFF, does not pass it to the core, and sets
+  ID.aborted. An ALLOC answered this way reads as a failure. The host
+  cannot tell whether the core acted on the access before the reset, so
+  software reads LIVE and frees an orphaned ID with FREE.
 
 No port accepts a transfer while the logic behind it is in reset. The port by
 port behaviour is tabulated in ``interface.rst``.
@@ -1019,3 +1123,24 @@ the macro's timing model, and their footprint is 2,809 um2, which the
 floorplan uses. The partition outline, the strip and the chain lengths follow
 from these figures in the floorplan and scan steps of the flow, and are
 recorded with the layout runs.
+
+The sweep above was run with two-entry eject FIFOs. We then synthesized the
+RTL with four-entry FIFOs, the store clear on CLEAR and the register port
+abort at depth 6, and the earlier RTL once more with the same settings.
+
+=========================  ===========  ==========
+figure                     two-entry    four-entry
+=========================  ===========  ==========
+partition cells            12,141       14,759
+partition flops            5,285        6,062
+partition cell area, um2   2,247        2,623
+top's own cells            3,481        3,580
+row cells                  100,609      121,652
+=========================  ===========  ==========
+
+Almost all of the growth is the two added entries of 96 bits in each of the
+four eject FIFOs (768 data flops and 8 valid flops, with their clock gates and
+multiplexers). The clear adds one flop per partition, and the top gains 11
+flops for the CLEAR pulse, its acknowledge count and ID.aborted. The
+two-entry column differs slightly from the depth 6 line of the sweep, which
+was run before.

@@ -1,17 +1,17 @@
-// Eject stage: one two-entry FIFO per south PE.
+// Eject stage: one four-entry FIFO per south PE.
 module opn_eject
   import opn_pkg::*;
 (
-  input  logic                        clk,
-  input  logic                        rst_n,
-  input  logic                        scan_en,
-  input  logic                        write,
-  input  logic [1:0]                  write_pe,
-  input  logic [EJECT_W-1:E_SEQ_HI+1] write_word,
-  output logic [PES-1:0][1:0]         used,
-  output logic [PES*EJECT_W-1:0]      ej_data,
-  output logic [PES-1:0]              ej_valid,
-  input  logic [PES-1:0]              ej_ready
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            scan_en,
+  input  logic                            write,
+  input  logic [1:0]                      write_pe,
+  input  logic [EJECT_W-1:E_SEQ_HI+1]     write_word,
+  output logic [PES-1:0][EJECT_CNT_W-1:0] used,
+  output logic [PES*EJECT_W-1:0]          ej_data,
+  output logic [PES-1:0]                  ej_valid,
+  input  logic [PES-1:0]                  ej_ready
 );
 
   logic [PES-1:0] push;

@@ -1,4 +1,4 @@
-// Two-entry eject FIFO of one south PE port, with the port's word sequence count.
+// Four-entry eject FIFO of one south PE port, with the port's word sequence count.
 module opn_eject_fifo
   import opn_pkg::*;
 (
@@ -7,77 +7,89 @@ module opn_eject_fifo
   input  logic                        scan_en,
   input  logic                        push,
   input  logic [EJECT_W-1:E_SEQ_HI+1] push_word,
-  output logic [1:0]                  used,
+  output logic [EJECT_CNT_W-1:0]      used,
   output logic                        ej_valid,
   output logic [EJECT_W-1:0]          ej_data,
   input  logic                        ej_ready
 );
 
-  logic                 head_valid;
-  logic                 tail_valid;
-  logic [EJECT_W-1:0]   head_word;
-  logic [EJECT_W-1:0]   tail_word;
-  logic [E_SEQ_HI:0]    seq;
-  logic                 pop;
-  logic                 head_load;
-  logic                 tail_load;
-  logic [EJECT_W-1:0]   new_word;
+  logic [EJECT_DEPTH-1:0] valid;        // filled from entry 0, the head
+  logic [EJECT_DEPTH-1:0] valid_above;  // entry i+1 holds a word
+  logic [EJECT_DEPTH-1:0] valid_below;  // entry i-1 holds a word, or i is the head
+  logic [EJECT_W-1:0]     entry [EJECT_DEPTH + 1];
+  logic [E_SEQ_HI:0]      seq;
+  logic                   pop;
 
   // CONTROL
-  assign pop = head_valid && ej_ready;
-  assign head_load = (pop && tail_valid) || (push && (!head_valid || pop));
-  assign tail_load = push && head_valid && (tail_valid || !pop);
-  assign new_word = {push_word, seq};
+  assign pop = valid[0] && ej_ready;
+  assign entry[EJECT_DEPTH] = {push_word, seq};
+  assign valid_above = {1'b0, valid[EJECT_DEPTH-1:1]};
+  assign valid_below = {valid[EJECT_DEPTH-2:0], 1'b1};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      tail_valid <= 1'b0;
       seq <= '0;
-    end else begin
-      head_valid <= head_valid ? (!pop || tail_valid || push) : push;
-      tail_valid <= tail_valid ? (!pop || push) : (push && head_valid && !pop);
-      if (push) begin
-        seq <= seq + 1'b1;
-      end
+    end else if (push) begin
+      seq <= seq + 1'b1;
     end
   end
 
-  // STORAGE
-  logic head_clk;
-  logic tail_clk;
+  // ENTRIES
+  // The entries shift towards the head on a pop, so the port is driven straight from the head registers.
+  for (genvar i = 0; i < EJECT_DEPTH; i++) begin : g_entry
+    logic               occupied;
+    logic               write_here;
+    logic               load;
+    logic               entry_clk;
+    logic [EJECT_W-1:0] word;
 
-  opn_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
+    assign write_here = push && (pop ? (valid[i] && !valid_above[i]) : (!valid[i] && valid_below[i]));
+    assign load = (pop && valid_above[i]) || write_here;
 
-  opn_clock_gate u_tail_gate (
-    .clk         (clk),
-    .enable      (tail_load),
-    .test_enable (scan_en),
-    .gated_clk   (tail_clk)
-  );
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        occupied <= 1'b0;
+      end else if (push && !pop) begin
+        occupied <= valid_below[i];
+      end else if (pop && !push) begin
+        occupied <= valid_above[i];
+      end
+    end
 
-  always_ff @(posedge head_clk) begin
-    head_word <= tail_valid ? tail_word : new_word;
+    assign valid[i] = occupied;
+
+    opn_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= write_here ? entry[EJECT_DEPTH] : entry[i + 1];
+    end
+
+    assign entry[i] = word;
   end
 
-  always_ff @(posedge tail_clk) begin
-    tail_word <= new_word;
+  // OCCUPANCY
+  always_comb begin
+    used = '0;
+    for (int i = 0; i < EJECT_DEPTH; i++) begin
+      used = used + EJECT_CNT_W'(valid[i]);
+    end
   end
 
-  assign used = {1'b0, head_valid} + {1'b0, tail_valid};
-  assign ej_valid = head_valid;
-  assign ej_data = head_word;
+  assign ej_valid = valid[0];
+  assign ej_data = entry[0];
 
   // CHECKS
   a_no_write_when_full: assert property (@(posedge clk) disable iff (!rst_n)
-    push |-> !(head_valid && tail_valid));
+    push |-> !valid[EJECT_DEPTH-1]);
 
-  a_tail_behind_head: assert property (@(posedge clk) disable iff (!rst_n)
-    tail_valid |-> head_valid);
+  for (genvar i = 1; i < EJECT_DEPTH; i++) begin : g_check
+    a_filled_from_head: assert property (@(posedge clk) disable iff (!rst_n)
+      valid[i] |-> valid[i-1]);
+  end
 
 endmodule

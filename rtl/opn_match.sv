@@ -7,6 +7,7 @@ module opn_match
   input  logic                   scan_en,
   input  logic                   cfg_valid,
   input  logic [1:0]             split,
+  input  logic                   clear,         // restart the store clear, one cycle
   input  logic [FLIT_W-1:0]      in_flit,
   input  logic                   in_valid,
   output logic                   in_credit,
@@ -26,6 +27,9 @@ module opn_match
     if (!rst_n) begin
       clearing <= 1'b1;
       clear_set <= '0;
+    end else if (clear) begin
+      clearing <= 1'b1;
+      clear_set <= '0;
     end else if (clearing) begin
       clear_set <= clear_set + 1'b1;
       if (clear_set == 8'hFF) begin
@@ -35,6 +39,7 @@ module opn_match
   end
 
   // INPUT QUEUE
+  logic              queue_valid;
   logic              head_valid;
   logic [FLIT_W-1:0] head_flit;
   logic              pop;
@@ -46,9 +51,12 @@ module opn_match
     .push      (in_valid),
     .push_flit (in_flit),
     .pop       (pop),
-    .not_empty (head_valid),
+    .not_empty (queue_valid),
     .head_flit (head_flit)
   );
+
+  // The head also waits in the cycle of the clear pulse, so that no lookup reaches M1 once the clear runs.
+  assign head_valid = queue_valid && !clearing && !clear;
 
   // CREDITS
   // The clear outlasts CREDIT_START, so no separate delay count is kept before the start credits.
@@ -83,7 +91,7 @@ module opn_match
   logic [1:0][31:0]            found_data;
   logic [1:0][2:0]             found_dtype;
   logic [1:0]                  found_side;
-  logic [PES-1:0][1:0]         eject_used;
+  logic [PES-1:0][EJECT_CNT_W-1:0] eject_used;
   logic                        eject_write;
   logic [1:0]                  eject_pe;
   logic [EJECT_W-1:E_SEQ_HI+1] eject_word;
@@ -159,17 +167,34 @@ module opn_match
   );
 
   // STATUS COUNTERS
+  // The count's two steps are written bit by bit from the register, so that synthesis does not share one adder
+  // behind the event select, which put an 11-bit carry chain after the M2 registers.
+  logic [10:0] entries_up;
+  logic [10:0] entries_down;
+
+  assign entries_up[0] = !entries[0];
+  assign entries_down[0] = !entries[0];
+
+  for (genvar i = 1; i < 11; i++) begin : g_step
+    assign entries_up[i] = entries[i] ^ (&entries[i-1:0]);
+    assign entries_down[i] = entries[i] ^ !(|entries[i-1:0]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clearing) begin
+      entries <= '0;
+    end else if (entry_added) begin
+      entries <= entries_up;
+    end else if (entry_removed) begin
+      entries <= entries_down;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entries <= '0;
       noroom_count <= '0;
       clash_count <= '0;
     end else begin
-      if (entry_added) begin
-        entries <= entries + 1'b1;
-      end else if (entry_removed) begin
-        entries <= entries - 1'b1;
-      end
       if (noroom_event) begin
         noroom_count <= noroom_count + 1'b1;
       end
@@ -187,6 +212,6 @@ module opn_match
     !(entry_added && entries == 11'd1024) && !(entry_removed && entries == '0));
 
   a_no_token_before_credit: assert property (@(posedge clk) disable iff (!rst_n)
-    clearing |-> !in_valid);
+    (start_credits == CNT_W'(DEPTH)) |-> !in_valid);
 
 endmodule

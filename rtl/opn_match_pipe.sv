@@ -27,7 +27,7 @@ module opn_match_pipe
   input  logic [1:0]                 found_side,
 
   // EJECT STAGE
-  input  logic [PES-1:0][1:0]        eject_used,
+  input  logic [PES-1:0][EJECT_CNT_W-1:0] eject_used,
   output logic                       eject_write,
   output logic [1:0]                 eject_pe,
   output logic [EJECT_W-1:E_SEQ_HI+1] eject_word,
@@ -118,13 +118,15 @@ module opn_match_pipe
   logic [PES-1:0] pe_room;
   logic           room;
 
-  for (genvar p = 0; p < PES; p++) begin : g_room
-    logic [2:0] pending;
+  localparam int PENDING_W = $clog2(EJECT_DEPTH + 3);
 
-    assign pending = {1'b0, eject_used[p]}
-                     + {2'b0, m1_valid && (m1_pe == 2'(p))}
-                     + {2'b0, m2_valid && (m2_pe == 2'(p))};
-    assign pe_room[p] = (pending < 3'd2);
+  for (genvar p = 0; p < PES; p++) begin : g_room
+    logic [PENDING_W-1:0] pending;
+
+    assign pending = PENDING_W'(eject_used[p])
+                     + PENDING_W'(m1_valid && (m1_pe == 2'(p)))
+                     + PENDING_W'(m2_valid && (m2_pe == 2'(p)));
+    assign pe_room[p] = (pending < PENDING_W'(EJECT_DEPTH));
   end
 
   assign room = pe_room[head_pe];

@@ -53,10 +53,12 @@ module opn_part
   input  logic [2:0]               cfg_in_row,
   input  logic [2:0]               cfg_in_col,
   input  logic [1:0]               cfg_in_split,
+  input  logic                     cfg_in_clear,
   output logic                     cfg_out_valid,
   output logic [2:0]               cfg_out_row,
   output logic [2:0]               cfg_out_col,
   output logic [1:0]               cfg_out_split,
+  output logic                     cfg_out_clear,
 
   // STATUS CHAIN
   input  logic [ENTRIES_W-1:0]     stat_in_entries,
@@ -72,6 +74,7 @@ module opn_part
   logic [2:0]        row;
   logic [2:0]        col;
   logic [1:0]        split;
+  logic              clear;
   logic [FLIT_W-1:0] match_flit;
   logic              match_valid;
   logic              match_credit;
@@ -104,14 +107,17 @@ module opn_part
     .in_row    (cfg_in_row),
     .in_col    (cfg_in_col),
     .in_split  (cfg_in_split),
+    .in_clear  (cfg_in_clear),
     .out_valid (cfg_out_valid),
     .out_row   (cfg_out_row),
     .out_col   (cfg_out_col),
     .out_split (cfg_out_split),
+    .out_clear (cfg_out_clear),
     .valid     (cfg_valid),
     .row       (row),
     .col       (col),
-    .split     (split)
+    .split     (split),
+    .clear     (clear)
   );
 
   opn_stat_stage u_stat (
@@ -157,6 +163,7 @@ module opn_part
     .scan_en      (scan_en),
     .cfg_valid    (cfg_valid),
     .split        (split),
+    .clear        (clear),
     .in_flit      (match_flit),
     .in_valid     (match_valid),
     .in_credit    (match_credit),

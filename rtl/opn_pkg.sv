@@ -5,6 +5,8 @@ package opn_pkg;
   localparam int DEPTH = 6;                 // input buffer, inject FIFO and match queue depth (3 to 6)
   localparam int CNT_W = $clog2(DEPTH + 1); // credit counter width
   localparam int CREDIT_START = 16;         // cycles from reset release to the first returned credit
+  localparam int EJECT_DEPTH = 4;           // eject FIFO entries, one word a cycle to one PE
+  localparam int EJECT_CNT_W = $clog2(EJECT_DEPTH + 1);
 
   localparam int FLIT_W  = 64;
   localparam int EJECT_W = 96;

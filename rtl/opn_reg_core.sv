@@ -15,7 +15,8 @@ module opn_reg_core (
   input  logic [15:0] noroom,
   input  logic [15:0] clash,
   input  logic        keep_error,
-  output logic [1:0]  split
+  output logic [1:0]  split,
+  output logic        clear           // store clear pulse, head of the configuration chain
 );
 
   // REGISTER MAP
@@ -30,6 +31,11 @@ module opn_reg_core (
   localparam logic [9:0] A_ENTRY  = 10'h009;
   localparam logic [9:0] A_NOROOM = 10'h00A;
   localparam logic [9:0] A_CLASH  = 10'h00B;
+  localparam logic [9:0] A_CLEAR  = 10'h00C;
+
+  // Edges from the execute edge of a CLEAR write to its acknowledge. The last partition writes its last set
+  // 265 edges after the execute edge (eight chain stages, one edge to start, 256 sets).
+  localparam int CLEAR_WAIT = 272;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -63,6 +69,10 @@ module opn_reg_core (
   logic [2:0]  status_clear;
   logic [2:0]  status_set;
 
+  logic        clear_start;
+  logic        clear_q;
+  logic [8:0]  clear_wait_q;
+  logic        clear_done;
   logic        alloc_start;
   logic        free_start;
   logic        alloc_busy;
@@ -108,6 +118,7 @@ module opn_reg_core (
   assign split_refused = write_exec & (cmd_addr_q == A_SPLIT) & ~split_idle;
   assign alloc_start = read_exec & (cmd_addr_q == A_ALLOC);
   assign free_start = write_exec & (cmd_addr_q == A_FREE);
+  assign clear_start = write_exec & (cmd_addr_q == A_CLEAR);
 
   always_comb begin
     case (cmd_addr_q)
@@ -143,7 +154,7 @@ module opn_reg_core (
           end
         end
         EXEC: begin
-          if (alloc_start || free_start) begin
+          if (alloc_start || free_start || clear_start) begin
             state_q <= WAIT;
           end else begin
             ack_q   <= 1'b1;
@@ -151,7 +162,7 @@ module opn_reg_core (
           end
         end
         WAIT: begin
-          if (alloc_done) begin
+          if (alloc_done || clear_done) begin
             ack_q   <= 1'b1;
             state_q <= DONE;
           end
@@ -212,6 +223,25 @@ module opn_reg_core (
   end
 
   assign split = split_q;
+
+  // STORE CLEAR
+  assign clear_done = (cmd_addr_q == A_CLEAR) & (clear_wait_q == '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_q      <= 1'b0;
+      clear_wait_q <= '0;
+    end else begin
+      clear_q <= clear_start;
+      if (clear_start) begin
+        clear_wait_q <= 9'(CLEAR_WAIT - 1);
+      end else if (clear_wait_q != '0) begin
+        clear_wait_q <= clear_wait_q - 1'b1;
+      end
+    end
+  end
+
+  assign clear = clear_q;
 
   // CONTEXT ALLOCATOR
   opn_ctx_alloc u_alloc (

@@ -40,7 +40,9 @@ module opn_reg_front (
   logic        armed_q;          // reg_req seen low during or since reset
   logic        reset_last_q;     // front end in reset in the previous cycle
   logic        capture;
+  logic        abort;
   logic        local_access;
+  logic        aborted_q;        // ID bit 4, write 1 to clear
   logic        req_q;
   logic        ack_q;
   logic [31:0] rdata_q;
@@ -75,7 +77,12 @@ module opn_reg_front (
   // ACCESS CAPTURE
   assign capture = (state_q == IDLE) & reg_req & armed_q;
   assign local_access = reg_addr == 10'd0;
-  assign id_word = {ID_CODE, VERSION, 4'd0, row_id, ~core_ready};
+  assign id_word = {ID_CODE, VERSION, 3'd0, aborted_q, row_id, ~core_ready};
+
+  // A request held high through a whole front end reset may be one that the
+  // core has already served. It is answered at once with all ones and never
+  // passed to the core, so that it neither acts twice nor hangs the host.
+  assign abort = (state_q == IDLE) & reg_req & ~armed_q;
 
   // Held data has no reset, so that a front end reset never changes it while
   // the core may still be taking it.
@@ -88,10 +95,8 @@ module opn_reg_front (
   end
 
   // HANDSHAKE
-  // A request that stays high through a whole front end reset may be one that
-  // the core has already served, so it is taken only after reg_req falls. A
-  // host that lowers reg_req in any cycle of the reset can raise it again in the
-  // first cycle after reg_rst_n rises.
+  // A host that lowers reg_req in any cycle of the reset can raise it again in
+  // the first cycle after reg_rst_n rises and is served normally.
   always_ff @(posedge reg_clk) begin
     reset_last_q <= ~front_rst_n;
   end
@@ -103,15 +108,24 @@ module opn_reg_front (
       req_q   <= 1'b0;
       ack_q   <= 1'b0;
       rdata_q <= '0;
+      aborted_q <= 1'b0;
     end else begin
       if (!reg_req) begin
         armed_q <= 1'b1;
       end
       case (state_q)
         IDLE: begin
-          if (capture && local_access) begin
+          if (abort) begin
+            rdata_q <= '1;
+            ack_q   <= 1'b1;
+            aborted_q <= 1'b1;
+            state_q <= DONE;
+          end else if (capture && local_access) begin
             rdata_q <= reg_we ? 32'd0 : id_word;
             ack_q   <= 1'b1;
+            if (reg_we && reg_wdata[4]) begin
+              aborted_q <= 1'b0;
+            end
             state_q <= DONE;
           end else if (capture) begin
             state_q <= ISSUE;
@@ -154,6 +168,8 @@ module opn_reg_front (
   // ASSERTIONS
   a_ack_needs_request : assert property (@(posedge reg_clk) disable iff (!front_rst_n)
     $rose(ack_q) |-> $past(reg_req));
+  a_abort_not_issued : assert property (@(posedge reg_clk) disable iff (!front_rst_n)
+    abort |=> !req_q);
   a_ack_falls_after_request : assert property (@(posedge reg_clk) disable iff (!front_rst_n)
     $fell(ack_q) |-> $past(!reg_req));
   a_request_after_ack_low : assert property (@(posedge reg_clk) disable iff (!front_rst_n)

@@ -61,6 +61,7 @@ module opn_row
   logic                              core_rst_n;
   logic                              cfg_head_valid_q;
   logic [1:0]                        split;
+  logic                              store_clear;
   logic                              keep_error;
 
   logic                              front_req;
@@ -88,6 +89,7 @@ module opn_row
   logic [PARTS:0][2:0]               cfg_row;
   logic [PARTS:0][2:0]               cfg_col;
   logic [PARTS:0][1:0]               cfg_split;
+  logic [PARTS:0]                    cfg_clear;
   logic [PARTS:0][ENTRIES_W-1:0]     stat_entries;
   logic [PARTS:0][EVENTS_W-1:0]      stat_noroom;
   logic [PARTS:0][EVENTS_W-1:0]      stat_clash;
@@ -138,7 +140,8 @@ module opn_row
     .noroom     (stat_noroom[0]),
     .clash      (stat_clash[0]),
     .keep_error (keep_error),
-    .split      (split)
+    .split      (split),
+    .clear      (store_clear)
   );
 
   // AXI4-STREAM BRIDGE
@@ -183,6 +186,7 @@ module opn_row
   assign cfg_row[0] = row_id;
   assign cfg_col[0] = 3'd0;
   assign cfg_split[0] = split;
+  assign cfg_clear[0] = store_clear;
 
   assign rst_chain[0] = rst_n;
   assign scan_en_chain[0] = scan_en;
@@ -249,10 +253,12 @@ module opn_row
       .cfg_in_row       (cfg_row[i]),
       .cfg_in_col       (cfg_col[i]),
       .cfg_in_split     (cfg_split[i]),
+      .cfg_in_clear     (cfg_clear[i]),
       .cfg_out_valid    (cfg_valid[i+1]),
       .cfg_out_row      (cfg_row[i+1]),
       .cfg_out_col      (cfg_col[i+1]),
       .cfg_out_split    (cfg_split[i+1]),
+      .cfg_out_clear    (cfg_clear[i+1]),
       .stat_in_entries  (stat_entries[i+1]),
       .stat_in_noroom   (stat_noroom[i+1]),
       .stat_in_clash    (stat_clash[i+1]),
