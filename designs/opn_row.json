@@ -72,7 +72,9 @@
       "+test=split +seed=6",
       "+test=errors +seed=7",
       "+test=core_reset +seed=8",
-      "+test=reg_reset +seed=9"
+      "+test=reg_reset +seed=9",
+      "+test=fanout +seed=10",
+      "+test=clear +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

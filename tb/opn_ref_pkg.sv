@@ -17,6 +17,7 @@ package opn_ref_pkg;
   localparam logic [9:0] A_ENTRIES    = 10'h009;
   localparam logic [9:0] A_NOROOM     = 10'h00A;
   localparam logic [9:0] A_CLASH      = 10'h00B;
+  localparam logic [9:0] A_CLEAR      = 10'h00C;
 
   localparam logic [15:0] ID_CODE    = 16'h0C4E;
   localparam logic [7:0]  ID_VERSION = 8'h01;
@@ -189,6 +190,13 @@ package opn_ref_pkg;
       split = 0;
     endfunction
 
+    // CLEAR register: every waiting operand goes, the event counts stay
+    function void clear_store();
+      foreach (valid[i, w])
+        valid[i][w] = 0;
+      entries = 0;
+    endfunction
+
     // returns 1 and the word when the token leaves a word
     function bit accept(flit_t t, output word_t w);
       int index;
@@ -246,9 +254,11 @@ package opn_ref_pkg;
     logic [7:0]  class_mask;
     logic [15:0] quota;
     logic [31:0] live;
+    bit          aborted;    // ID bit 4, in the register port's own domain
 
     function new(logic [2:0] row);
       row_id = row;
+      aborted = 0;
       reset_core();
     endfunction
 
@@ -307,7 +317,7 @@ package opn_ref_pkg;
     // core register read with its side effect; address 0 and the chain counts are the caller's
     function logic [31:0] read(logic [9:0] addr, int entries, int noroom, int clash, bit core_reset);
       case (addr)
-        A_ID:         return {ID_CODE, ID_VERSION, 4'd0, row_id, core_reset};
+        A_ID:         return {ID_CODE, ID_VERSION, 3'd0, aborted, row_id, core_reset};
         A_SPLIT:      return {30'd0, split};
         A_STATUS:     return {29'd0, status};
         A_LIMIT:      return {26'd0, limit};
@@ -324,6 +334,7 @@ package opn_ref_pkg;
 
     function void write(logic [9:0] addr, logic [31:0] data, int entries);
       case (addr)
+        A_ID:         aborted = aborted & ~data[4];
         A_SPLIT: begin
           if (live == 0 && entries == 0)
             split = data[1:0];

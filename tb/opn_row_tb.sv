@@ -9,6 +9,7 @@ module opn_row_tb;
   localparam int DST_HOST = 48;
   localparam int MAX_CYCLES = 20000;
   localparam int RELEASE_SEEN = 2;   // since_rst at which the row's cycle 0 is seen, after its two synchronizer edges
+  localparam int EJECT_ENTRIES = 4;  // words in each eject FIFO
 
   // Loop bounds are variables so that the simulator keeps the loops instead of unrolling them.
   int pe_count = 32;
@@ -290,6 +291,14 @@ module opn_row_tb;
   int      words_by_kind[4];
   int      first_link_flit;       // cycles from reset to the first flit out on a link
   int      last_serial[int];
+
+  // fan-out PEs
+  localparam logic [7:0] FANOUT_CTX = 8'hF5;
+  localparam int FANOUT_LEVELS = 5;    // 32 leaves
+  bit      fanout_on;
+  int      fanout_leaves[32];
+  int      fanout_backlog[32];   // most tokens a PE held for injection
+  longint  fanout_last;          // cycle of the last leaf
 
   // workload bookkeeping
   int      reserve[int];
@@ -647,6 +656,8 @@ module opn_row_tb;
     ej_last_word[port] = w;
     if (record_words)
       word_cycle[port].push_back(cyc);
+    if (fanout_on && w[E_KIND_HI:E_KIND_LO] == KIND_SINGLE && w[E_CTX_HI:E_CTX_LO] == FANOUT_CTX)
+      fanout_step(port, w);
   endtask
 
   logic [31:0] ej_valid_held;
@@ -841,6 +852,8 @@ module opn_row_tb;
   int reg_rst_low;
   logic [31:0] rdata_before;
   realtime ack_rise_time;
+  longint  ack_rise_cycle;
+  int      ack_rises;
 
   always @(posedge reg_clk) begin
     if (reg_rst_n && reg_since_rst > 2) begin
@@ -855,8 +868,11 @@ module opn_row_tb;
       check(!reg_ack && reg_rdata == 0, "register port answering during its reset");
     reg_rst_low <= reg_rst_n ? 0 : reg_rst_low + 1;
     rdata_before <= reg_rdata;
-    if (reg_ack && !reg_ack_before)
+    if (reg_ack && !reg_ack_before) begin
       ack_rise_time = $realtime;
+      ack_rise_cycle = cyc;
+      ack_rises++;
+    end
     reg_ack_before <= reg_ack;
   end
 
@@ -947,6 +963,9 @@ module opn_row_tb;
     if (addr == A_SPLIT)
       for (int p = 0; p < 8; p++)
         match_model[p].split = regs.split;
+    if (addr == A_CLEAR)
+      for (int p = 0; p < 8; p++)
+        match_model[p].clear_store();
   endtask
 
   // Random accesses whose results do not depend on the traffic.
@@ -991,6 +1010,7 @@ module opn_row_tb;
     flush_core_side();
     queue_start_probes();
     reg_rst_n = 0;
+    regs.aborted = 0;
     reg_req = 0;
     reg_we = 0;
     reg_addr = 0;
@@ -1401,19 +1421,50 @@ module opn_row_tb;
     check(host_last_tlast, "last m_axis beat did not carry tlast");
 
     if (!stress) begin
+      int one_pe_window;
+      real one_pe_rate;
       link_rate = 100.0 * measure_link_flits / window;
       match_rate = 100.0 * measure_match_tokens / window;
-      $display("FIGURE link_rate_pct %0d", int'(link_rate));
-      $display("FIGURE match_rate_pct %0d", int'(match_rate));
       check(measure_link_flits == window, $sformatf("north link 2 carried %0d flits in %0d cycles", measure_link_flits,
                                                     window));
       check(measure_match_tokens == window, $sformatf("matching unit 5 took %0d tokens in %0d cycles",
                                                       measure_match_tokens, window));
+      one_pe_window = 200;
+      one_pe_match_rate(one_pe_window);
+      one_pe_rate = 100.0 * measure_match_tokens / one_pe_window;
+      $display("match rate %0d%% with tokens for every PE, %0d%% with tokens for one PE", int'(match_rate),
+               int'(one_pe_rate));
+      check(measure_match_tokens == one_pe_window, $sformatf("matching unit 5 took %0d tokens for one PE in %0d cycles",
+                                                             measure_match_tokens, one_pe_window));
+      if (one_pe_rate < match_rate)
+        match_rate = one_pe_rate;
+      $display("FIGURE link_rate_pct %0d", int'(link_rate));
+      $display("FIGURE match_rate_pct %0d", int'(match_rate));
     end
     $display("FIGURE cycles %0d", cyc);
     $display("%s: %0d pair, %0d single, %0d clash, %0d noroom words, %0d host tokens in %0d beats", test_name,
              words_by_kind[KIND_PAIR], words_by_kind[KIND_SINGLE], words_by_kind[KIND_CLASH],
              words_by_kind[KIND_NOROOM], host_tokens, host_beats);
+  endtask
+
+  // Every token for PE 0 of the measured unit: left operands of two contexts stored under alternating banks,
+  // then their right operands back to back from one inject port.
+  task automatic one_pe_match_rate(int window);
+    int count;
+    count = 256;
+    for (int k = 0; k < count; k++)
+      send_modelled(match_source, new_token(match_source, 0, 8'h6A + 8'(k / 128), 10'(k % 128), 0, 1, ROW,
+                                            match_column, 0));
+    drain(800, "one PE stores");
+    measure_match_tokens = 0;
+    measure_from = cyc + 40;
+    measure_to = measure_from + window;
+    for (int k = 0; k < count; k++)
+      send_modelled(match_source, new_token(match_source, 0, 8'h6A + 8'(k / 128), 10'(k % 128), 1, 1, ROW,
+                                            match_column, 0));
+    drain(1000, "one PE pairs");
+    chain_from_models();
+    reg_read_check(A_ENTRIES, "ENTRIES");
   endtask
 
   // R3: the bench as receiver returns only 3 credits, then DEPTH; the bench as sender fills the row's buffers
@@ -1740,17 +1791,20 @@ module opn_row_tb;
     reg_read_check(A_ENTRIES, "ENTRIES");
 
     eject_hold();
+    eject_backpressure();
+    eject_room();
     eject_rates();
   endtask
 
   // EJECT FIFOS
-  // Every port holds one word, then two, with a third token waiting behind them, while its ready is low.
+  // Every port holds one word, then more until its FIFO is full and one token waits behind, while its ready is
+  // low.
   // The hold check of the eject monitor runs every cycle. Then ready toggles every cycle.
   task automatic eject_hold();
     for (int i = 0; i < pe_count; i++)
       ej_ready_pct[i] = 0;
     cycles(4);
-    for (int words = 1; words <= 3; words++) begin
+    for (int words = 1; words <= EJECT_ENTRIES + 1; words++) begin
       for (int i = 0; i < pe_count; i++)
         send_modelled(i, new_token(i, 0, 8'hB0 + 8'(words), 10'(i), i % 2, 0, ROW, 3'(i / 4), 2'(i % 4)));
       cycles(40);
@@ -1771,9 +1825,8 @@ module opn_row_tb;
       ej_toggle[i] = 0;
   endtask
 
-  // With ready high, one PE alone takes two words in every four cycles (a token leaves the queue only while
-  // the words held, in M1 and in M2 for its PE are fewer than two), and two PEs taking turns take one word a
-  // cycle between them. Checked for every PE and each neighbouring pair, in all partitions at once.
+  // With ready high, one PE alone takes a word every cycle, and so do two PEs taking turns. Checked for every PE
+  // and each neighbouring pair, in all partitions at once.
   task automatic eject_rates();
     for (int k = 0; k < 4; k++)
       for (int pair = 0; pair < 2; pair++) begin
@@ -1813,11 +1866,106 @@ module opn_row_tb;
             if (word_cycle[b][word_cycle[b].size() - 1] > last)
               last = word_cycle[b][word_cycle[b].size() - 1];
           end
-          check(last - first == (pair ? count - 1 : 2 * count - 3),
+          check(last - first == count - 1,
                 $sformatf("eject rate: partition %0d, %0d words for PE %0d%s over %0d cycles, expected %0d", p, count,
-                          k, pair ? " and the next" : " alone", last - first + 1, pair ? count : 2 * count - 2));
+                          k, pair ? " and the next" : " alone", last - first + 1, count));
         end
       end
+  endtask
+
+  // ONE PE HOLDING ITS READY LOW
+  // Pairs for one PE arrive from an inject port of its partition and from the north link while the PE holds
+  // ej_ready low. Its FIFO fills, then the matching queue, the router and both sources back up. Once released,
+  // the FIFO's words leave on consecutive cycles and every word follows in order.
+  task automatic eject_backpressure();
+    int c;
+    int port;
+    int src;
+    int lane_src;
+    int count;
+    int accepted;
+    c = 6;
+    port = c * 4;
+    src = c * 4 + 1;
+    lane_src = 32 + c;
+    count = 40;
+    for (int k = 0; k < count; k++)
+      send_modelled(src, new_token(src, 0, 8'h6C, 10'(k), 0, 1, ROW, c, 0));
+    drain(200, "held port stores");
+    ej_ready_pct[port] = 0;
+    cycles(4);
+    for (int k = 0; k < count; k++) begin
+      if (k % 2)
+        send_modelled(lane_src, new_token(lane_src, 0, 8'h6C, 10'(k), 1, 1, ROW, c, 0));
+      else
+        send_modelled(src, new_token(src, 0, 8'h6C, 10'(k), 1, 1, ROW, c, 0));
+    end
+    cycles(150);
+    accepted = count - inj_queue[src].size() - link_queue[0][c].size();
+    check(ej_valid[port] && ej_expect[port].size() == count,
+          $sformatf("held port: %0d of %0d words left, eject valid %0d", ej_expect[port].size(), count, ej_valid[port]));
+    check(!inj_ready[src], "held port: inject port still ready with the matching queue full");
+    check(link_credits[0][c] == 0, $sformatf("held port: north link in %0d still holds %0d credits", c,
+                                            link_credits[0][c]));
+    // eject FIFO, matching queue, inject FIFO and north input buffer full
+    check(accepted == 3 * DEPTH + EJECT_ENTRIES, $sformatf("held port: the row took %0d tokens, expected %0d", accepted,
+                                                          3 * DEPTH + EJECT_ENTRIES));
+    record_words = 1;
+    word_cycle[port].delete();
+    ej_ready_pct[port] = 100;
+    drain(400, "held port released");
+    record_words = 0;
+    if (word_cycle[port].size() >= EJECT_ENTRIES)
+      check(word_cycle[port][EJECT_ENTRIES - 1] - word_cycle[port][0] == EJECT_ENTRIES - 1,
+            $sformatf("held port: the first %0d words after the release took %0d cycles", EJECT_ENTRIES,
+                      word_cycle[port][EJECT_ENTRIES - 1] - word_cycle[port][0] + 1));
+    else
+      fail($sformatf("held port: %0d words after the release", word_cycle[port].size()));
+    chain_from_models();
+    reg_read_check(A_ENTRIES, "ENTRIES");
+  endtask
+
+  // ROOM COUNTED BY PE
+  // PE k holds three words with its ready low, and tokens for PEs k + 1, k + 2, k and k + 1 follow back to back.
+  // The token for k still fits beside the two words for other PEs ahead of it in M1 and M2, so none waits.
+  task automatic eject_room();
+    for (int k = 0; k < 4; k++) begin
+      int y;
+      int z;
+      y = (k + 1) % 4;
+      z = (k + 2) % 4;
+      for (int p = 0; p < 8; p++)
+        ej_ready_pct[p * 4 + k] = 0;
+      for (int p = 0; p < 8; p++)
+        for (int n = 0; n < EJECT_ENTRIES - 1; n++)
+          send_modelled(p * 4 + z, new_token(p * 4 + z, 0, 8'hBC, 10'(n), 0, 0, ROW, 3'(p), 2'(k)));
+      cycles(30);
+      record_words = 1;
+      for (int i = 0; i < pe_count; i++)
+        word_cycle[i].delete();
+      for (int p = 0; p < 8; p++) begin
+        send_modelled(p * 4 + z, new_token(p * 4 + z, 0, 8'hBD, 10'd0, 0, 0, ROW, 3'(p), 2'(y)));
+        send_modelled(p * 4 + z, new_token(p * 4 + z, 0, 8'hBD, 10'd1, 0, 0, ROW, 3'(p), 2'(z)));
+        send_modelled(p * 4 + z, new_token(p * 4 + z, 0, 8'hBD, 10'd2, 0, 0, ROW, 3'(p), 2'(k)));
+        send_modelled(p * 4 + z, new_token(p * 4 + z, 0, 8'hBD, 10'd3, 0, 0, ROW, 3'(p), 2'(y)));
+      end
+      cycles(30);
+      record_words = 0;
+      for (int p = 0; p < 8; p++) begin
+        check(ej_expect[p * 4 + k].size() == EJECT_ENTRIES, $sformatf("eject room: partition %0d PE %0d holds %0d words",
+                                                                      p, k, ej_expect[p * 4 + k].size()));
+        if (word_cycle[p * 4 + y].size() == 2)
+          check(word_cycle[p * 4 + y][1] - word_cycle[p * 4 + y][0] == 3,
+                $sformatf("eject room: partition %0d, PE %0d held, words for PE %0d %0d cycles apart, expected 3", p, k,
+                          y, word_cycle[p * 4 + y][1] - word_cycle[p * 4 + y][0]));
+        else
+          fail($sformatf("eject room: partition %0d, PE %0d held, PE %0d took %0d words", p, k, y,
+                         word_cycle[p * 4 + y].size()));
+      end
+      for (int p = 0; p < 8; p++)
+        ej_ready_pct[p * 4 + k] = 100;
+      drain(200, $sformatf("eject room, PE %0d held", k));
+    end
   endtask
 
   // R1: contexts of equal class from two rows at one instruction never pair
@@ -2140,11 +2288,11 @@ module opn_row_tb;
     reg_write(A_ALLOC, 32'hFFFF_FFFF);
     reg_write(A_ENTRIES, 32'hFFFF_FFFF);
     reg_write(A_ID, 32'hFFFF_FFFF);
-    reg_write(10'h00C, 32'hFFFF_FFFF);
+    reg_write(10'h00D, 32'hFFFF_FFFF);
     reg_write(10'h3FF, 32'hFFFF_FFFF);
     reg_read_check(A_LIVE, "LIVE");
     reg_read_check(A_ID, "ID");
-    reg_read_check(10'h00C, "unlisted 00C");
+    reg_read_check(10'h00D, "unlisted 00D");
     reg_read_check(10'h3FF, "unlisted 3FF");
     reg_read_check(10'h200, "unlisted 200");
     reg_read_check(A_STATUS, "STATUS");
@@ -2311,11 +2459,11 @@ module opn_row_tb;
     drain(3000, "traffic before the second core reset");
     for (int i = 0; i < pe_count; i++)
       ej_ready_pct[i] = 0;
-    for (int k = 0; k < 2; k++)
+    for (int k = 0; k < EJECT_ENTRIES; k++)
       for (int i = 0; i < pe_count; i++)
         send_modelled(i, new_token(i, 0, 8'hBA, 10'(k), 0, 0, ROW, 3'(i / 4), 2'(i % 4)));
-    cycles(40);
-    check(ej_valid == '1, $sformatf("eject valid %08h with two words held on every port", ej_valid));
+    cycles(60);
+    check(ej_valid == '1, $sformatf("eject valid %08h with %0d words held on every port", ej_valid, EJECT_ENTRIES));
     #0.4;
     rst_n = 0;
     generate_on = 0;
@@ -2365,6 +2513,178 @@ module opn_row_tb;
     reg_read_check(A_ID, "ID");
   endtask
 
+  // FAN-OUT
+  // Each SINGLE word of a tree makes its PE inject two bypass tokens for itself one level down, to 32 leaves.
+  // The PE keeps ready high and queues what its inject port has not taken. A tree outgrows what the row holds
+  // on a PE's loop, and a PE whose ready waited for its own injections would stop the row.
+  task automatic fanout_step(int port, word_t w);
+    int level;
+    level = int'(w[E_INSTR_HI:E_INSTR_LO]);
+    if (level >= FANOUT_LEVELS) begin
+      fanout_leaves[port]++;
+      fanout_last = cyc;
+      return;
+    end
+    repeat (2)
+      send_modelled(port, new_token(port, 0, FANOUT_CTX, 10'(level + 1), 0, 0, ROW, 3'(port / 4), 2'(port % 4)));
+    if (inj_queue[port].size() > fanout_backlog[port])
+      fanout_backlog[port] = inj_queue[port].size();
+  endtask
+
+  task automatic run_fanout();
+    longint start;
+    int most;
+    start_row();
+    wait_ready();
+    clear_traffic_plan();
+    for (int i = 0; i < pe_count; i++) begin
+      fanout_leaves[i] = 0;
+      fanout_backlog[i] = 0;
+    end
+    fanout_on = 1;
+    start = cyc;
+    for (int i = 0; i < pe_count; i++)
+      send_modelled(i, new_token(i, 0, FANOUT_CTX, 10'd0, 0, 0, ROW, 3'(i / 4), 2'(i % 4)));
+    drain(2000, "fan-out trees");
+    fanout_on = 0;
+    most = 0;
+    for (int i = 0; i < pe_count; i++) begin
+      check(fanout_leaves[i] == 1 << FANOUT_LEVELS, $sformatf("fan-out: PE %0d took %0d leaves of %0d", i,
+                                                             fanout_leaves[i], 1 << FANOUT_LEVELS));
+      if (fanout_backlog[i] > most)
+        most = fanout_backlog[i];
+    end
+    $display("fan-out: %0d trees done in %0d cycles, a PE held up to %0d tokens for its inject port", pe_count,
+             fanout_last - start, most);
+    check_credits_home("fan-out");
+  endtask
+
+  // STORE CLEAR
+  // A side clash (left, left, right) leaves the right operand stored after its context is freed. CLEAR drops it
+  // and keeps the event counts, so a SPLIT write goes through and a new context with the same ID waits as it
+  // should. Tokens that reach the matching units during a clear wait and are matched against the cleared store.
+  task automatic run_clear();
+    logic [31:0] id;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [7:0] ctx;
+    flit_t late_left;
+    bit done;
+    int c;
+    int src;
+    int lane_src;
+    longint raised;
+    longint first_word;
+    start_row();
+    wait_ready();
+    clear_traffic_plan();
+    c = 2;
+    src = c * 4 + 3;
+    lane_src = 32 + 5;
+
+    // side clash and one token out of range
+    reg_access(0, A_ALLOC, '0, id, done);
+    expected = regs.alloc();
+    check(done && id == expected, $sformatf("ALLOC returned %08h, expected %08h", id, expected));
+    ctx = id[7:0];
+    send_modelled(src, new_token(src, 0, ctx, 10'h00D, 0, 1, ROW, c, 1));
+    send_modelled(src, new_token(src, 0, ctx, 10'h00D, 0, 1, ROW, c, 1));
+    send_modelled(src, new_token(src, 0, ctx, 10'h00D, 1, 1, ROW, c, 1));
+    send_modelled(src, new_token(src, 0, ctx, 10'h1F0, 0, 1, ROW, c, 1));
+    drain(200, "side clash");
+    cycles(20);
+    chain_from_models();
+    check(chain_entries == 1 && chain_clash == 1 && chain_noroom == 1,
+          $sformatf("model after the side clash: %0d entries, %0d clash, %0d noroom", chain_entries, chain_clash,
+                    chain_noroom));
+    reg_read_check(A_ENTRIES, "ENTRIES");
+    reg_read_check(A_CLASH, "CLASH");
+    reg_read_check(A_NOROOM, "NOROOM");
+    reg_write(A_FREE, id);
+    reg_read_check(A_LIVE, "LIVE");
+    reg_write(A_SPLIT, 1);
+    reg_read_check(A_STATUS, "STATUS");
+    reg_write(A_STATUS, 1);
+
+    // CLEAR with the mesh idle
+    fork
+      reg_write(A_CLEAR, 32'hFFFF_FFFF);
+      begin
+        @(posedge reg_req);
+        raised = cyc;
+      end
+    join
+    $display("CLEAR acknowledged %0d cycles after the request", ack_rise_cycle - raised);
+    check(ack_rise_cycle - raised >= 265, $sformatf("CLEAR acknowledged %0d cycles after the request",
+                                                   ack_rise_cycle - raised));
+    chain_from_models();
+    reg_read_check(A_ENTRIES, "ENTRIES");
+    reg_read_check(A_CLASH, "CLASH");
+    reg_read_check(A_NOROOM, "NOROOM");
+    reg_read_check(A_CLEAR, "CLEAR");
+    reg_write(A_SPLIT, 1);
+    reg_read_check(A_SPLIT, "SPLIT");
+    reg_read_check(A_STATUS, "STATUS");
+
+    // same ID again, left operand waits
+    reg_access(0, A_ALLOC, '0, data, done);
+    expected = regs.alloc();
+    check(done && data == expected && data == id, $sformatf("ALLOC after CLEAR returned %08h, expected %08h", data,
+                                                            id));
+    send_modelled(src, new_token(src, 0, ctx, 10'h00D, 0, 1, ROW, c, 1));
+    drain(200, "left operand after CLEAR");
+    cycles(20);
+    chain_from_models();
+    reg_read_check(A_ENTRIES, "ENTRIES");
+    send_modelled(src, new_token(src, 0, ctx, 10'h00D, 1, 1, ROW, c, 1));
+    drain(200, "right operand after CLEAR");
+
+    // tokens arriving during a clear, in two partitions
+    for (int p = 0; p < 8; p++)
+      match_model[p].clear_store();
+    record_words = 1;
+    for (int i = 0; i < pe_count; i++)
+      word_cycle[i].delete();
+    fork
+      begin
+        reg_access(1, A_CLEAR, '0, data, done);
+        check(done, "second CLEAR not completed");
+      end
+      begin
+        @(posedge reg_req);
+        raised = cyc;
+        cycles(100);
+        send_modelled(src, new_token(src, 0, ctx, 10'h021, 0, 1, ROW, c, 2));
+        send_modelled(src, new_token(src, 0, ctx, 10'h021, 1, 1, ROW, c, 2));
+        late_left = new_token(src, 0, ctx, 10'h022, 0, 1, ROW, c, 3);
+        send_modelled(src, late_left);
+        send_modelled(src, new_token(src, 0, ctx, 10'h023, 1, 0, ROW, c, 0));
+        send_modelled(lane_src, new_token(lane_src, 0, 8'h44, 10'h031, 1, 1, ROW, 3'd5, 1));
+        send_modelled(lane_src, new_token(lane_src, 0, 8'h44, 10'h031, 0, 1, ROW, 3'd5, 1));
+      end
+    join
+    drain(200, "tokens during CLEAR");
+    record_words = 0;
+    first_word = -1;
+    for (int i = 0; i < pe_count; i++)
+      if (word_cycle[i].size() > 0 && (first_word < 0 || word_cycle[i][0] < first_word))
+        first_word = word_cycle[i][0];
+    $display("tokens sent during CLEAR: first word %0d cycles after the request, acknowledge after %0d", first_word -
+             raised, ack_rise_cycle - raised);
+    check(first_word - raised >= 256, $sformatf("a token sent during CLEAR left a word %0d cycles after the request",
+                                               first_word - raised));
+    chain_from_models();
+    reg_read_check(A_ENTRIES, "ENTRIES");
+    send_modelled(src, new_token(src, 0, ctx, tok_instr(late_left), 1, 1, ROW, c, 3));
+    drain(200, "partner of the token that waited");
+    chain_from_models();
+    reg_read_check(A_ENTRIES, "ENTRIES");
+    reg_read_check(A_CLASH, "CLASH");
+    reg_write(A_FREE, id);
+    reg_read_check(A_LIVE, "LIVE");
+    check_credits_home("store clear");
+  endtask
+
   // REGISTER RESET ALONE (R6)
   task automatic run_reg_reset();
     logic [31:0] data;
@@ -2395,6 +2715,7 @@ module opn_row_tb;
           repeat (delay) @(posedge reg_clk);
           #1.1;
           reg_rst_n = 0;
+          regs.aborted = 0;
           repeat (5) @(posedge reg_clk);
           #0.7;
           reg_rst_n = 1;
@@ -2416,24 +2737,29 @@ module opn_row_tb;
       reg_read_check(A_LIVE, "LIVE");
       reg_read_check(A_ALLOC, "ALLOC");
     end
-    // a request held high through a whole register reset is not served until it falls and rises again
+    // ALLOC held high through a whole register reset, raised after the reset, before the front end took it,
+    // and once the core had allocated
+    held_request(-1, 0);
+    reg_write(A_ID, 32'hFFFF_FFEF);
+    reg_read_check(A_ID, "ID");
+    reg_write(A_ID, 32'h0000_0010);
+    reg_read_check(A_ID, "ID");
+    held_request(0, 0);
+    reg_write(A_ID, 32'h0000_0010);
+    reg_read_check(A_ID, "ID");
+    held_request(4, 1);
+
+    // ALLOC raised in the first cycle after a reset with reg_req low, which also clears ID.aborted
     @(posedge reg_clk);
     #1.3;
     reg_rst_n = 0;
-    #0.4;
-    reg_we = 0;
-    reg_addr = A_ALLOC;
-    reg_req = 1;
+    regs.aborted = 0;
     repeat (5) @(posedge reg_clk);
     #0.9;
     reg_rst_n = 1;
-    repeat (40) begin
-      @(posedge reg_clk);
-      check(!reg_ack, "a request held through the register reset was served");
-    end
-    #(DRIVE_DELAY);
-    reg_req = 0;
-    repeat (2) @(posedge reg_clk);
+    reg_access(0, A_ALLOC, '0, data, done);
+    check(done && data == regs.alloc(), $sformatf("ALLOC raised at the register reset release returned %08h", data));
+    reg_read_check(A_ID, "ID");
     reg_read_check(A_LIVE, "LIVE");
     reg_read_check(A_ALLOC, "ALLOC");
     reg_read_check(A_ID, "ID");
@@ -2441,6 +2767,75 @@ module opn_row_tb;
     axis_flush_half();
     drain(2000, "traffic across register resets");
     check_credits_home("register resets");
+  endtask
+
+  // A held request is answered once, with all ones, at the release. It never reaches the core, but the core may
+  // have taken it before the reset, so LIVE may show one orphaned ID, which FREE releases. edges counts the
+  // reg_clk edges from the request to the reset, -1 for a request raised just after the reset.
+  task automatic held_request(int edges, bit orphan_due);
+    logic [31:0] live_before;
+    logic [31:0] after;
+    int index;
+    int rises;
+    int waited;
+    bit done;
+    for (int k = 0; k < 32 && orphan_due && regs.alloc_index() < 0; k++)
+      if (regs.live[k])
+        reg_write(A_FREE, {24'd0, ROW, 5'(k)});
+    live_before = regs.live;
+    index = regs.alloc_index();
+    rises = ack_rises;
+    @(posedge reg_clk);
+    if (edges < 0) begin
+      #1.3;
+      reg_rst_n = 0;
+      regs.aborted = 0;
+      #0.4;
+    end else begin
+      #(DRIVE_DELAY);
+    end
+    reg_we = 0;
+    reg_addr = A_ALLOC;
+    reg_req = 1;
+    if (edges >= 0) begin
+      repeat (edges) @(posedge reg_clk);
+      #1.1;
+      check(ack_rises == rises, $sformatf("held ALLOC acknowledged within %0d edges, before the reset", edges));
+      reg_rst_n = 0;
+      regs.aborted = 0;
+    end
+    repeat (5) @(posedge reg_clk);
+    #0.9;
+    reg_rst_n = 1;
+    waited = 0;
+    while (!reg_ack && waited < 8) begin
+      @(posedge reg_clk);
+      waited++;
+    end
+    check(reg_ack && reg_rdata == 32'hFFFF_FFFF, $sformatf("held ALLOC: acknowledge %0d, rdata %08h", reg_ack,
+                                                           reg_rdata));
+    // the synchronized release comes at the second edge and the answer at the next
+    check(waited == 4, $sformatf("held ALLOC: acknowledge seen at the edge %0d after reg_rst_n rose, expected 4",
+                                 waited));
+    #(DRIVE_DELAY);
+    reg_req = 0;
+    repeat (6) @(posedge reg_clk);
+    check(!reg_ack && ack_rises == rises + 1, $sformatf("held ALLOC: %0d acknowledges", ack_rises - rises));
+    regs.aborted = 1;
+    reg_read_check(A_ID, "ID");
+    reg_access(0, A_LIVE, '0, after, done);
+    check(done && (after == live_before || (index >= 0 && after == (live_before | (32'h1 << index)))),
+          $sformatf("held ALLOC: LIVE %08h, before %08h", after, live_before));
+    $display("ALLOC held through a register reset from %0d edges after the request: LIVE %08h, before %08h", edges,
+             after, live_before);
+    if (orphan_due)
+      check(after != live_before, "held ALLOC: the core did not allocate before the reset");
+    regs.live = after;
+    if (after != live_before) begin
+      reg_write(A_FREE, {24'd0, ROW, 5'(index)});
+      reg_read_check(A_LIVE, "LIVE");
+      reg_read_check(A_STATUS, "STATUS");
+    end
   endtask
 
   // TOP
@@ -2498,6 +2893,9 @@ module opn_row_tb;
     reg_ack_before = 0;
     reg_rst_low = 0;
     ack_rise_time = 0;
+    ack_rise_cycle = 0;
+    ack_rises = 0;
+    fanout_on = 0;
     for (int i = 0; i < 32; i++) begin
       ej_last_cycle[i] = 0;
       ej_last_latency[i] = 0;
@@ -2555,6 +2953,8 @@ module opn_row_tb;
       "errors":     run_errors();
       "core_reset": run_core_reset();
       "reg_reset":  run_reg_reset();
+      "fanout":     run_fanout();
+      "clear":      run_clear();
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
 
