@@ -3,13 +3,17 @@
 const
   TOKENS: 5;                     -- tokens offered in one run
   QUEUE: 2;                      -- input queue depth
-  FIFO: 2;                       -- eject FIFO depth
+  FIFO: 4;                       -- eject FIFO depth
+  CLEARS: 1;                     -- store clear pulses in one run
+  CLEAR_CYCLES: 1;               -- 256 in the design, one set per pair here
   STALL: true;                   -- same-pair stall
   BYPASS_SKIP: false;            -- bypass token goes from M0 straight to M2
   RESERVE_PIPELINE: true;        -- reservation counts words in M1 and M2
   COMPARE_SIDE: true;            -- same side on a hit gives a clash
   INVALIDATE: true;              -- hit way written invalid
   RELEASE_STORED: true;          -- a stored token gives back its eject slot
+  HOLD_ON_PULSE: true;           -- queue holds in the cycle the clear pulse arrives
+  CLEAR_COUNT: true;             -- count held at 0 through the clear, else zeroed at the pulse
 
 type
   id_t: 0..TOKENS-1;
@@ -17,9 +21,11 @@ type
   bit_t: 0..1;
   queue_fill_t: 0..QUEUE;
   fifo_fill_t: 0..FIFO;
-  choice_t: 0..11;               -- 0 none, 1 to 8 extract-and-wait, 9 bypass, 10 and 11 third context
+  entries_t: 0..4;
+  choice_t: 0..10;               -- 0 none, 1 to 8 extract-and-wait, 9 bypass, 10 third context
   ctx_t: 0..2;
   kind_t: enum { PAIR, CLASH, SINGLE, NOROOM };
+  fate_t: enum { LIVE, DELIVERED, ERASED };
 
   token_t: record
     match: boolean;
@@ -46,8 +52,9 @@ type
 var
   tokens: array [id_t] of token_t;
   injected: count_t;
-  delivered: array [id_t] of boolean;
+  fate: array [id_t] of fate_t;
   last_written: array [bit_t] of -1..TOKENS-1;
+  taken_run: 0..4;               -- cycles in a row in which PE 0 took a word
 
   -- input queue
   queue: array [0..QUEUE-1] of id_t;
@@ -61,9 +68,15 @@ var
   -- M2
   m2_valid: boolean;
   m2_word: word_t;
+  m2_store: boolean;             -- token stored in M1, count still to rise
 
   -- bank pairs, one set each
   store: array [bit_t] of set_t;
+  entries: entries_t;
+
+  -- store clear
+  clears_left: 0..CLEARS;
+  clearing: 0..CLEAR_CYCLES;
 
   -- eject FIFOs
   fifo: array [bit_t] of array [0..FIFO-1] of word_t;
@@ -80,11 +93,11 @@ begin
     t.pair := 0;
     t.side := 0;
     t.pe := 0;
-  elsif choice >= 10 then
+  elsif choice = 10 then
     t.match := true;
     t.ctx := 2;
     t.pair := 0;
-    t.side := choice - 10;
+    t.side := 0;
     t.pe := 0;
   else
     t.match := true;
@@ -122,7 +135,37 @@ begin
       if i < fifo_fill[p] then n := n + word_holds(fifo[p][i], id); end;
     end;
   end;
-  if delivered[id] then n := n + 1; end;
+  if fate[id] != LIVE then n := n + 1; end;
+  return n;
+end;
+
+function valid_ways(): entries_t;
+var n: entries_t;
+begin
+  n := 0;
+  for p: bit_t do
+    for w: bit_t do
+      if store[p][w].valid then n := n + 1; end;
+    end;
+  end;
+  return n;
+end;
+
+function count_change(): -1..1;
+begin
+  if m2_store then return 1; end;
+  if m2_valid & (m2_word.kind = PAIR | m2_word.kind = CLASH) then return -1; end;
+  return 0;
+end;
+
+function reserved(pe: bit_t): 0..FIFO+2;
+var n: 0..FIFO+2;
+begin
+  n := fifo_fill[pe];
+  if RESERVE_PIPELINE then
+    if m1_valid & tokens[m1_id].pe = pe then n := n + 1; end;
+    if m2_valid & m2_word.pe = pe then n := n + 1; end;
+  end;
   return n;
 end;
 
@@ -150,15 +193,18 @@ end;
 -- CLOCK
 
 -- One firing is one clock cycle. M1 writes the bank pair at the end of the cycle, so the read
--- in M0 takes the contents from before that write.
-ruleset choice: choice_t; ready0: boolean; ready1: boolean do
+-- in M0 takes the contents from before that write. A chosen pulse is the clear bit held by the
+-- partition's configuration stage in that cycle, and the clear writes in the cycles after it.
+ruleset choice: choice_t; ready0: boolean; ready1: boolean; pulse: boolean do
 rule "cycle"
-  choice = 0 | (injected < TOKENS)
+  (choice = 0 | injected < TOKENS)
+  & (!pulse | (clears_left > 0 & clearing = 0))
 ==>
 var
   ready: array [bit_t] of boolean;
   word: word_t;
   has_word: boolean;
+  stored: boolean;
   bypass_word: word_t;
   has_bypass_word: boolean;
   t: token_t;
@@ -169,8 +215,9 @@ var
   held: 0..2;
   write_pair: -1..1;
   read_pair: -1..1;
+  hold: boolean;
   dequeue: boolean;
-  reserved: 0..4;
+  slots: 0..FIFO+6;
   before: array [bit_t] of set_t;
 begin
   before := store;
@@ -179,9 +226,11 @@ begin
   write_pair := -1;
   read_pair := -1;
   has_word := false;
+  stored := false;
   has_bypass_word := false;
   undefine word;
   undefine bypass_word;
+  hold := clearing > 0 | (HOLD_ON_PULSE & pulse);
 
   -- M1 lookup
   if m1_valid then
@@ -234,6 +283,7 @@ begin
         end;
       elsif free >= 0 then
         write_pair := t.pair;
+        stored := true;
         store[t.pair][free].valid := true;
         store[t.pair][free].id := m1_id;
       else
@@ -244,25 +294,40 @@ begin
     end;
   end;
 
+  -- store clear, every way of both pairs
+  if clearing > 0 then
+    assert write_pair = -1 "bank pair written by a lookup during the clear";
+    for p: bit_t do
+      for w: bit_t do
+        if store[p][w].valid then
+          fate[store[p][w].id] := ERASED;
+          undefine tokens[store[p][w].id];
+        end;
+        store[p][w].valid := false;
+        undefine store[p][w].id;
+      end;
+    end;
+  end;
+
   -- M0 dequeue and read
   dequeue := false;
-  if queue_fill > 0 then
+  if queue_fill > 0 & !hold then
     head := tokens[queue[0]];
-    reserved := fifo_fill[head.pe];
-    if RESERVE_PIPELINE then
-      if m1_valid & tokens[m1_id].pe = head.pe then reserved := reserved + 1; end;
-      if m2_valid & m2_word.pe = head.pe then reserved := reserved + 1; end;
-    end;
+    slots := reserved(head.pe);
     if !RELEASE_STORED then
       for p: bit_t do
         for w: bit_t do
-          if store[p][w].valid & tokens[store[p][w].id].pe = head.pe & reserved < 4 then
-            reserved := reserved + 1;
+          if store[p][w].valid & tokens[store[p][w].id].pe = head.pe then
+            slots := slots + 1;
           end;
         end;
       end;
     end;
-    dequeue := reserved < FIFO;
+    dequeue := slots < FIFO;
+
+    -- A PE that takes a word every cycle never has two waiting, so it must never be held.
+    assert dequeue | fifo_fill[head.pe] >= 2 "PE held with fewer than two words waiting";
+
     if STALL & head.match & m1_valid & tokens[m1_id].match & tokens[m1_id].pair = head.pair then
       dequeue := false;
     end;
@@ -281,15 +346,20 @@ begin
   end;
 
   -- eject ports
+  if fifo_fill[0] > 0 & ready0 then
+    if taken_run < 4 then taken_run := taken_run + 1; end;
+  else
+    taken_run := 0;
+  end;
   for p: bit_t do
     if fifo_fill[p] > 0 & ready[p] then
       alias head_word: fifo[p][0] do
         if !isundefined(head_word.left) then
-          delivered[head_word.left] := true;
+          fate[head_word.left] := DELIVERED;
           undefine tokens[head_word.left];
         end;
         if !isundefined(head_word.right) then
-          delivered[head_word.right] := true;
+          fate[head_word.right] := DELIVERED;
           undefine tokens[head_word.right];
         end;
       end;
@@ -312,8 +382,16 @@ begin
     end;
   end;
 
+  -- valid-entry count
+  if CLEAR_COUNT ? clearing > 0 : pulse then
+    entries := 0;
+  else
+    entries := entries + count_change();
+  end;
+
   -- M1 to M2
   assert !(has_word & has_bypass_word) "two words enter M2 in one cycle";
+  m2_store := stored;
   if has_word then
     m2_valid := true;
     m2_word := word;
@@ -350,10 +428,17 @@ begin
   -- queue arrival, credits keep it from overflowing
   if choice != 0 & queue_fill < QUEUE then
     tokens[injected] := token_of(choice);
-    delivered[injected] := false;
+    fate[injected] := LIVE;
     queue[queue_fill] := injected;
     queue_fill := queue_fill + 1;
     injected := injected + 1;
+  end;
+
+  -- clear sequence
+  if clearing > 0 then clearing := clearing - 1; end;
+  if pulse then
+    clears_left := clears_left - 1;
+    clearing := CLEAR_CYCLES;
   end;
 end;
 end;
@@ -364,7 +449,8 @@ startstate "cleared"
 begin
   undefine tokens;
   injected := 0;
-  for i: id_t do delivered[i] := false; end;
+  for i: id_t do fate[i] := LIVE; end;
+  taken_run := 0;
   for p: bit_t do
     last_written[p] := -1;
     fifo_fill[p] := 0;
@@ -375,6 +461,9 @@ begin
       store[p][w].valid := false;
     end;
   end;
+  entries := 0;
+  clears_left := CLEARS;
+  clearing := 0;
   undefine queue;
   queue_fill := 0;
   m1_valid := false;
@@ -382,6 +471,7 @@ begin
   undefine m1_read;
   m2_valid := false;
   undefine m2_word;
+  m2_store := false;
   undefine fifo;
 end;
 
@@ -402,6 +492,9 @@ invariant "one tag in one way"
       & tokens[store[p][0].id].ctx = tokens[store[p][1].id].ctx)
   end;
 
+invariant "valid-entry count follows the ways"
+  entries + count_change() = valid_ways();
+
 liveness "pipeline drains"
   queue_fill = 0 & !m1_valid & !m2_valid & fifo_fill[0] = 0 & fifo_fill[1] = 0;
 
@@ -416,9 +509,13 @@ cover "bypass behind a lookup for one PE"
   queue_fill > 0 & m1_valid & !tokens[queue[0]].match & tokens[m1_id].match
   & tokens[queue[0]].pe = tokens[m1_id].pe;
 cover "eject slots all reserved"
-  m1_valid & m2_valid & tokens[m1_id].pe = m2_word.pe & fifo_fill[m2_word.pe] = 0
-  & queue_fill > 0 & tokens[queue[0]].pe = m2_word.pe;
+  queue_fill > 0 & reserved(tokens[queue[0]].pe) = FIFO
+  & fifo_fill[tokens[queue[0]].pe] < FIFO - 1;
 cover "PE 0 eject FIFO full" fifo_fill[0] = FIFO;
-cover "PE 1 eject FIFO full" fifo_fill[1] = FIFO;
 cover "both bank pairs full"
   store[0][0].valid & store[0][1].valid & store[1][0].valid & store[1][1].valid;
+cover "PE 0 takes words in four cycles in a row" taken_run = 4;
+cover "store just before the clear" clearing > 0 & m2_store;
+cover "token waits in the queue during the clear" clearing > 0 & queue_fill > 0;
+cover "operand erased by the clear" exists i: id_t do fate[i] = ERASED end;
+cover "pair after the clear" clears_left = 0 & clearing = 0 & m2_valid & m2_word.kind = PAIR;

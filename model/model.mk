@@ -3,7 +3,7 @@
 MODEL_BUILD := build/model
 MODEL_THREADS := 4
 MODEL_RUMUR := rumur --threads $(MODEL_THREADS) --deadlock-detection off --colour off
-MODELS := credit_link credit_link_depth4 match_pipe reg_handshake
+MODELS := credit_link credit_link_depth4 match_pipe match_pipe_clear reg_handshake
 
 .PHONY: model
 
@@ -23,7 +23,20 @@ $(MODEL_BUILD)/credit_link_depth4.m: model/credit_link.m
 	sed 's/^  DEPTH: 3;/  DEPTH: 4;/' $< > $@
 	grep -q '^  DEPTH: 4;' $@
 
-$(MODEL_BUILD)/credit_link_depth4.c: $(MODEL_BUILD)/credit_link_depth4.m
+# the matching pipeline in two cuts, each within five minutes
+$(MODEL_BUILD)/match_pipe.m: model/match_pipe.m
+	@mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  CLEARS: 1;/  CLEARS: 0;/' -e '/^cover ".*clear/d' $< > $@
+	grep -q '^  CLEARS: 0;' $@
+
+$(MODEL_BUILD)/match_pipe_clear.m: model/match_pipe.m
+	@mkdir -p $(MODEL_BUILD)
+	sed -e 's/^  TOKENS: 5;/  TOKENS: 4;/' -e '/^cover "eject slots all reserved"/,/;$$/d' $< > $@
+	grep -q '^  TOKENS: 4;' $@
+
+DERIVED_MODELS := credit_link_depth4 match_pipe match_pipe_clear
+
+$(addprefix $(MODEL_BUILD)/,$(addsuffix .c,$(DERIVED_MODELS))): $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	$(MODEL_RUMUR) --output $@ $<
 
 $(MODEL_BUILD)/%.c: model/%.m

@@ -9,9 +9,12 @@ const
   CLEAR_FRONT: true;             -- core reset clears the front end's request
   CLEAR_CORE: true;              -- front end reset clears the core's end
   TOGGLE: false;                 -- two-phase toggle handshake instead of four-phase
+  ABORT_HELD: true;              -- request held through a front end reset answered as aborted
+  ABORTED: -1;                   -- reg_rdata 32'hFFFF_FFFF
 
 type
   id_t: 0..IDS-1;
+  data_t: ABORTED..IDS-1;
   front_t: enum { IDLE, ISSUE, ANSWER, DRAIN, HELD, RECOVER };
   host_t: enum { HOST_IDLE, HOST_WAIT, HOST_CLOSE };
   sync_t: record
@@ -43,6 +46,7 @@ var
   host: host_t;
   host_core: boolean;            -- access to a core register, else the ID register
   host_id: id_t;
+  host_crossed: boolean;         -- request high and unanswered when reg_rst_n asserted
   reg_req: boolean;
 
   -- front end
@@ -50,7 +54,9 @@ var
   request: boolean;              -- level to the core
   reg_ack: boolean;
   front_id: id_t;                -- held address and write data
-  front_data: id_t;              -- reg_rdata
+  front_data: data_t;            -- reg_rdata
+  through_reset: boolean;        -- reg_req high at every edge of the front end reset
+  front_was_reset: boolean;      -- front end in reset at the previous edge
 
   -- core
   request_sync: sync_t;
@@ -106,21 +112,30 @@ begin
   core_pulse := 0;
 end;
 
+-- A requester that is reset with the port drops its request, and one that is not keeps it high.
+-- A pulse that comes before the front end has taken an edge out of the previous reset extends
+-- that reset.
+ruleset drop: boolean do
 rule "assert reg_rst_n"
   !reg_pin & resets_left > 0
 ==>
 begin
+  if drop then
+    host := HOST_IDLE;
+    host_crossed := false;
+    reg_req := false;
+    undefine host_core;
+  elsif host = HOST_WAIT & !reg_ack & !front_was_reset then
+    host_crossed := true;
+  end;
+
   reg_pin := true;
   reg_reset_front.first := true;
   reg_reset_front.second := true;
   reg_reset_core.first := true;
   reg_reset_core.second := true;
   resets_left := resets_left - 1;
-
-  -- the requester is reset with the port and abandons its request
-  host := HOST_IDLE;
-  reg_req := false;
-  undefine host_core;
+end;
 end;
 
 rule "release reg_rst_n"
@@ -193,22 +208,36 @@ var
   core_reset_seen: boolean;
   acked: boolean;
   ack_pin: boolean;
+  data_pin: data_t;
   req_pin: boolean;
 begin
   front_reset := reg_reset_front.second;
   core_reset_seen := CLEAR_FRONT & !TOGGLE & core_reset_front.second;
   acked := acked_sync.second;
   ack_pin := reg_ack;
+  if ack_pin then data_pin := front_data; else undefine data_pin; end;
   req_pin := reg_req;
 
   -- front end
   if front_reset then
+    through_reset := (front_was_reset ? through_reset : true) & req_pin;
     front := TOGGLE ? IDLE : RECOVER;
     request := false;
     reg_ack := false;
     undefine front_id;
     undefine front_data;
+  elsif through_reset & req_pin then
+    -- The request may have been captured and acted on before the reset, so it is answered
+    -- without reaching the core.
+    if ABORT_HELD then
+      through_reset := false;
+      front := ANSWER;
+      reg_ack := true;
+      undefine front_id;
+      front_data := ABORTED;
+    end;
   elsif TOGGLE then
+    through_reset := false;
     switch front
     case IDLE:
       if req_pin & !ack_pin then
@@ -240,6 +269,7 @@ begin
       error "front end state unused by the toggle handshake";
     end;
   else
+    through_reset := false;
     switch front
     case RECOVER:
       if !acked then front := IDLE; end;
@@ -292,16 +322,19 @@ begin
   switch host
   case HOST_IDLE:
     assert front_reset | !ack_pin "reg_ack rose with no request";
-    if !ack_pin & start & !reg_pin then
+    if !ack_pin & start then
       host := HOST_WAIT;
       reg_req := true;
       host_core := core_access;
       host_id := (host_id + 1) % IDS;
+      host_crossed := false;
       acted[host_id] := 0;
     end;
   case HOST_WAIT:
     if ack_pin then
-      assert front_data = host_id "read data from another request";
+      assert host_crossed | data_pin != ABORTED "request answered as aborted though low in the reset";
+      assert !host_crossed | data_pin = ABORTED "request held through the reset not answered as aborted";
+      assert host_crossed | data_pin = host_id "read data from another request";
       host := HOST_CLOSE;
       reg_req := false;
     end;
@@ -312,6 +345,7 @@ begin
     end;
   end;
 
+  front_was_reset := front_reset;
   sample(acked_sync, acknowledge, late);
   release_step(core_reset_front, core_pin);
   release_step(reg_reset_front, reg_pin);
@@ -342,12 +376,15 @@ begin
   host := HOST_IDLE;
   undefine host_core;
   host_id := 0;
+  host_crossed := false;
   reg_req := false;
   front := TOGGLE ? IDLE : RECOVER;
   request := false;
   reg_ack := false;
   undefine front_id;
   undefine front_data;
+  through_reset := false;
+  front_was_reset := true;
   request_sync.first := false;
   request_sync.second := false;
   request_sync.late := false;
@@ -371,3 +408,11 @@ cover "ID register answered during core reset"
 cover "acknowledge left over after front end reset" front = RECOVER & acked_sync.second;
 cover "synchronizer resolved late" request_sync.late | acked_sync.late;
 cover "core waits to see the request low" !core_reset_core.second & !seen_low & request_sync.second;
+cover "core access answered as aborted after its action"
+  host = HOST_WAIT & front = ANSWER & front_data = ABORTED & host_core & acted[host_id] = 1;
+cover "core access answered as aborted with no action"
+  host = HOST_WAIT & front = ANSWER & front_data = ABORTED & host_core & acted[host_id] = 0;
+cover "ID register access answered as aborted"
+  host = HOST_WAIT & front = ANSWER & front_data = ABORTED & !host_core;
+cover "request raised in the front end reset" host = HOST_WAIT & !host_crossed & reg_reset_front.second;
+cover "request held through both resets" host_crossed & core_reset_front.second & reg_reset_front.second;
