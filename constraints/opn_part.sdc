@@ -85,8 +85,14 @@ port_budget input $inject_percent {inj_*}
 port_budget output $pe_percent {inj_*}
 
 # EJECT
+# The eject readies enable every entry's clock gate, whose clock pin sits early in the tree. In the row they come
+# from row pins and lose about 45 ps more to the derates over the shared trunk (see HOLD AT THE ROW), so the block
+# times them at 45% of the period, 47 ps more than the specification's 40%.
 port_budget input $pe_percent {ej_*}
 port_budget output $pe_percent {ej_*}
+if {$sdc_mode eq "func"} {
+  port_budget input 45 {ej_ready*}
+}
 
 # CONFIGURATION AND STATUS CHAINS
 port_budget input $link_percent {cfg_in_* stat_in_*}
@@ -97,15 +103,19 @@ port_budget input $link_percent {scan_* test_mode}
 port_budget output $link_percent {scan_* test_mode_out}
 
 # HOLD AT THE ROW
-# Inputs driven from the row's pins or a neighbour partition take a -min of -50 ps, so that the block's hold repair
-# pads them for the row. Alone, the partition sees the 5% early and late derates over its own 368 ps of insertion;
-# in the row the reference and the capture register lie about 850 ps down the tree at SS, with no credit for the
-# common part of their clock paths, which costs 0.10 x (850 - 368) = 48 ps more. 50 ps is as much as the valid,
-# credit and status inputs take inside their 55% setup budgets (at 60 ps the block kept -34 ps of hold).
-set row_hold_margin 50
+# Inputs driven from the row's pins or a neighbour partition take a negative -min, so that the block's hold repair
+# pads them for the row. Alone, the partition sees the 5% early and late derates over its own insertion; in the row
+# an input from a row pin counts from the mean arrival of the top's registers, whose clock path shares the trunk with
+# the partition's but gets no credit for it, so the derates cost about 0.10 x 500 ps more at SS. The row's own pins
+# take 70 ps on the flits, valids and inject inputs, whose setup budgets leave room, and 60 ps on the credits, which
+# qualify grants late in the cycle. The eject readies and the inputs from a neighbour partition keep 50 ps, the
+# former because they enable clock gates early in the tree, the latter since the timer credits the common part of
+# two partitions' clock paths.
 set row_driven [get_ports -filter "direction == input" \
   {inj_* ej_ready* nlink_* slink_* wlink_* elink_* cfg_in_* stat_in_* scan_east_in* scan_west_in*}]
-set_input_delay {*}$clk_reference -min -$row_hold_margin $row_driven
+set_input_delay {*}$clk_reference -min -50 $row_driven
+set_input_delay {*}$clk_reference -min -60 [get_ports {nlink_out_credit slink_out_credit}]
+set_input_delay {*}$clk_reference -min -70 [get_ports {inj_data* inj_valid* nlink_in_* slink_in_*}]
 
 # RESET
 if {$sdc_mode eq "func"} {

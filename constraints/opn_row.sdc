@@ -70,15 +70,29 @@ proc port_budget {clock_words clock_period direction percent patterns} {
   set_${direction}_delay {*}$clock_words -min 0 $ports
 }
 
-# Mesh links take the revision's 55% and inject inputs its 48% already, except the flits and valids coming in on
-# the mesh links, which take the base revision's 45%. They go straight onto partition pins, and the partition pads
-# them for hold at the row; at 55% the window between setup and hold at SS is about 45 ps short (flat timing),
-# because the budget counts from the top's mean clock arrival with 5% derates over 950 ps of insertion.
+# The base revision's budgets are the specification's: mesh links 45%, PE ports and AXI4-Stream 40%, register port
+# 35%. SDC_REVISION=eco gives the second floorplan's 55% on the mesh links and 48% on the inject inputs, which the
+# partitions already take. The row keeps the base budgets for the base revision because its inputs that go straight
+# onto partition pins count from the top's registers: the derates over the shared trunk, with no credit for it, leave
+# the credit and inject inputs about 20 ps short of the revision's budgets (run record of 2026-12-20, row clock tree).
 # Shift mode gives every port 40%.
-if {$sdc_mode eq "func"} {
+set revision base
+if {[info exists ::env(SDC_REVISION)] && $::env(SDC_REVISION) ne ""} {
+  set revision $::env(SDC_REVISION)
+}
+if {$revision ni {base eco}} {
+  error "opn_row.sdc: no revision $revision"
+}
+if {$sdc_mode eq "func" && $revision eq "eco"} {
   set link_percent 55
-  set link_data_percent 45
+  set link_data_percent 55
   set inject_percent 48
+  set pe_percent 40
+  set reg_percent 35
+} elseif {$sdc_mode eq "func"} {
+  set link_percent 45
+  set link_data_percent 45
+  set inject_percent 40
   set pe_percent 40
   set reg_percent 35
 } else {

@@ -80,6 +80,7 @@ for {set round 0} {$round < $hold_pad_rounds} {incr round} {
 read_sdc $::env(SDC_FILE)
 
 # TIMING REPAIR
+set_dont_use [get_lib_cells $rvt_buffers]
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin {*}[tool_repair_design_options]
 repair_timing -setup -setup_margin $setup_margin

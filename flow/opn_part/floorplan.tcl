@@ -123,6 +123,17 @@ foreach edge {north south} port {inj ej} link {nlink slink} {
   }
 }
 
+# The eject readies of ports 0, 2 and 3 would land over the macros, where
+# only M5 reaches them; their pin wire to the port buffer then cost 55 ps at
+# SS on a path that enables every eject entry's clock gate. They move to M3
+# in the pin channels of the bank pairs, beside their buffers.
+set pair_channels [list [list $sram_width $inner_west] \
+  [list [expr {$width - $pair_span + $sram_width}] [expr {$width - $sram_width}]]]
+foreach names {{ej_ready[0]} {ej_ready[2] ej_ready[3]}} channel $pair_channels {
+  lassign $channel from to
+  place_edge_pins $names south {M3} [expr {$from + 2.0}] [expr {$to - 2.0}] $avoid_by_layer {}
+}
+
 # WEST AND EAST PINS
 # Each west pin faces the east pin that the neighbour partition drives or
 # reads, so the east order is the west order mirrored by name.
@@ -135,7 +146,7 @@ for {set k 0} {$k < 64} {incr k} {
   lappend pairs [list "wlink_out_flit\[$k\]" "elink_in_flit\[$k\]"]
 }
 lappend pairs {wlink_out_valid elink_in_valid} {wlink_out_credit elink_in_credit}
-lappend pairs {cfg_in_valid cfg_out_valid}
+lappend pairs {cfg_in_valid cfg_out_valid} {cfg_in_clear cfg_out_clear}
 foreach {field size} {row 3 col 3 split 2} {
   foreach west [bus cfg_in_$field $size] east [bus cfg_out_$field $size] {
     lappend pairs [list $west $east]

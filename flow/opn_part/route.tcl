@@ -21,6 +21,7 @@ estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -global_routing
 global_route -start_incremental
+set_dont_use [get_lib_cells $rvt_buffers]
 repair_design -slew_margin $slew_margin {*}[tool_repair_design_options]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

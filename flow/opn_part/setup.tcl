@@ -25,8 +25,11 @@ set layer_adjustment 0.05                 ;# the rows above the macros need ever
 
 # CLOCK TREE
 set clock_estimate_layer M5
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set clock_root_buffer BUFx12_ASAP7_75t_R
+# SLVT buffers keep the insertion delay short: the row's 5% derates act on
+# the partition's insertion too, with no credit for the common part at its
+# inputs (390 ps in RVT, 250 ps in SLVT at SS).
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_max_skew 25                     ;# ps, of the row's 100
 
 # TIMING REPAIR
@@ -36,12 +39,17 @@ set setup_margin 15
 set slew_margin 10                        ;# percent, sign-off's extraction loads the nets more
 set hold_margin 6
 set hold_buffer_percent 50                ;# the row's hold margin at the inputs takes thousands
+# Hold buffers on the row's inputs are sized at FF and cost their delay again
+# at SS, where an RVT buffer is 1.9 times slower and an LVT one 1.76 times.
+# Repair therefore takes no RVT buffer, which leaves the inputs' paths about
+# 7% more of their setup budget at the same hold margin.
+set rvt_buffers {BUF*_ASAP7_75t_R}
 
 # HOLD PADS
 # Inputs driven from the row's pins or a neighbour partition, as the SDC
 # lists them for their hold margin.
 set row_driven_inputs {inj_* ej_ready* nlink_* slink_* wlink_* elink_* cfg_in_* stat_in_* scan_east_in* scan_west_in*}
-set hold_pad_cell HB2xp67_ASAP7_75t_R
+set hold_pad_cell HB2xp67_ASAP7_75t_L
 set hold_pad_rounds 12
 set hold_pad_setup_reserve 60             ;# ps of setup slack a port keeps before it takes another cell
 

@@ -69,12 +69,18 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # TRUNK
-# From the west pin to the middle channel between partitions 3 and 4,
-# with a repeater in each channel on the way.
-set middle [expr {[llength $partitions] / 2 - 1}]
-set trunk [list [tree_buffer clk_trunk_0 $west_x]]
-for {set k 0} {$k <= $middle} {incr k} {
-  lappend trunk [tree_buffer clk_trunk_[expr {$k + 1}] [channel_x $k]]
+# Slot k is the place just west of partition k's clock pin: the west
+# region for partition 0 and channel k - 1 for the others. The trunk runs
+# from the west pin through slots 0 to 3, one repeater a slot.
+proc slot_x {index} {
+  if {$index == 0} {
+    return $::west_x
+  }
+  return [channel_x [expr {$index - 1}]]
+}
+set trunk {}
+for {set k 0} {$k <= 3} {incr k} {
+  lappend trunk [tree_buffer clk_trunk_$k [slot_x $k]]
 }
 [[lindex $trunk 0] findITerm A] connect $clock_net
 for {set k 1} {$k < [llength $trunk]} {incr k} {
@@ -82,24 +88,49 @@ for {set k 1} {$k < [llength $trunk]} {incr k} {
 }
 
 # BRANCHES
-# Each level halves the span, so the two wires of a node are equally long:
-# the middle channel feeds channels 1 and 5, these feed channels 0, 2, 4
-# and 6, and each of those feeds the partitions on either side of it.
-set level_1 [list [tree_buffer clk_branch_1_0 [channel_x 1]] [tree_buffer clk_branch_1_1 [channel_x 5]]]
-tree_net clk_branch_net_1 [lindex $trunk end] [lmap inst $level_1 {list $inst A}]
-set level_2 {}
-foreach parent $level_1 children {{0 2} {4 6}} index {0 1} {
-  set pair [lmap k $children {tree_buffer clk_branch_2_$k [channel_x $k]}]
-  tree_net clk_branch_net_2_$index $parent [lmap inst $pair {list $inst A}]
-  lappend level_2 {*}$pair
-}
-set top_tap [tree_buffer clk_top_tap [expr {$west_x - 2.0}]]
-foreach parent $level_2 k {0 2 4 6} {
-  set loads [list [list [lindex $partitions $k] clk] [list [lindex $partitions [expr {$k + 1}]] clk]]
-  if {$k == 0} {
-    lappend loads [list $top_tap A]
+# A balanced tree over eight pins a slot apart has its root midway
+# between slots 3 and 4, inside partition 3, so the trunk end in slot 3
+# feeds a branch head in slot 3 and one in slot 4, a slot of wire apart.
+# Every other wire below spans the same number of slots on both sides:
+# each head feeds two nodes two slots away through a repeater, and each
+# node feeds the leaves one slot away on either side. The leaf of
+# partition k stands in slot k, at its pin.
+# The head in slot 3 gets a buffer ahead of it in place of the other
+# head's slot of wire.
+set heads [list [tree_buffer clk_head_0 [slot_x 3]] [tree_buffer clk_head_1 [slot_x 4]]]
+set head_match [tree_buffer clk_head_match [slot_x 3]]
+tree_net clk_head_net [lindex $trunk end] [list [list $head_match A] [list [lindex $heads 1] A]]
+tree_net clk_head_match_net $head_match [list [list [lindex $heads 0] A]]
+set nodes {}
+set branch_cells {}
+foreach head $heads head_slot {3 4} index {0 1} {
+  set pair {}
+  foreach step {-1 1} {
+    set repeater_slot [expr {$head_slot + $step}]
+    set node_slot [expr {$head_slot + 2 * $step}]
+    set repeater [tree_buffer clk_repeater_$repeater_slot [slot_x $repeater_slot]]
+    set node [tree_buffer clk_node_$node_slot [slot_x $node_slot]]
+    tree_net clk_node_net_$node_slot $repeater [list [list $node A]]
+    lappend pair $repeater
+    lappend branch_cells $repeater $node
+    dict set nodes $node_slot $node
   }
-  tree_net clk_partition_net_$k $parent $loads
+  tree_net clk_head_net_$index $head [lmap inst $pair {list $inst A}]
+}
+set leaves {}
+set top_tap [tree_buffer clk_top_tap [expr {$west_x - 2.0}]]
+dict for {node_slot node} $nodes {
+  set loads {}
+  foreach k [list [expr {$node_slot - 1}] [expr {$node_slot + 1}]] {
+    set leaf [tree_buffer clk_leaf_$k [slot_x $k]]
+    tree_net clk_partition_net_$k $leaf [list [list [lindex $partitions $k] clk]]
+    lappend leaves $leaf
+    lappend loads [list $leaf A]
+    if {$k == 0} {
+      lappend loads [list $top_tap A]
+    }
+  }
+  tree_net clk_leaf_net_$node_slot $node $loads
 }
 
 # TOP REGISTERS
@@ -130,10 +161,10 @@ foreach iterm $top_sinks {
 }
 
 detailed_placement
-foreach inst [concat $trunk $level_1 $level_2 $top_tap] {
+foreach inst [concat $trunk $head_match $heads $branch_cells $leaves $top_tap] {
   $inst setPlacementStatus FIRM
 }
-set_dont_touch [get_cells {clk_trunk_* clk_branch_* clk_top_tap clk_delay_*}]
+set_dont_touch [get_cells {clk_trunk_* clk_head_* clk_repeater_* clk_node_* clk_leaf_* clk_top_tap clk_delay_*}]
 
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffers -root_buf $clock_root_buffer \
   {*}[tool_clock_tree_options $clock_max_skew]

@@ -16,9 +16,12 @@ set layer_adjustment 0.25
 
 # CLOCK TREE
 set clock_estimate_layers {M6 M7}
-set tree_buffer BUFx12_ASAP7_75t_R        ;# trunk and branches
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set clock_root_buffer BUFx12_ASAP7_75t_R
+set tree_buffer BUFx16f_ASAP7_75t_SL      ;# trunk and branches
+# The top's own registers are matched to the partitions' registers, whose
+# trees are SLVT, so their tree and delay line are SLVT too and track them
+# from SS to FF.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_max_skew 25                     ;# ps, top registers among themselves
 # Delay line to the top's registers, measured flat against the partitions'
 # registers. Its last cell drives the top's clock gates and the root of its
@@ -26,7 +29,7 @@ set clock_max_skew 25                     ;# ps, top registers among themselves
 # edge had stretched their enable setup time to 94 ps. The light cells
 # ahead of it set the delay, so that the top's registers sit inside the
 # partitions' spread at SS.
-set delay_line {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx6f_ASAP7_75t_R}
+set delay_line {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 
 # TIMING REPAIR
 set setup_margin 15
