@@ -115,7 +115,7 @@ set row_driven [get_ports -filter "direction == input" \
   {inj_* ej_ready* nlink_* slink_* wlink_* elink_* cfg_in_* stat_in_* scan_east_in* scan_west_in*}]
 set_input_delay {*}$clk_reference -min -50 $row_driven
 set_input_delay {*}$clk_reference -min -60 [get_ports {nlink_out_credit slink_out_credit}]
-set_input_delay {*}$clk_reference -min -70 [get_ports {inj_data* inj_valid* nlink_in_* slink_in_*}]
+set_input_delay {*}$clk_reference -min -70 [get_ports {inj_data* inj_valid* nlink_in_flit* nlink_in_valid slink_in_flit* slink_in_valid}]
 
 # RESET
 if {$sdc_mode eq "func"} {

@@ -34,6 +34,21 @@ foreach pair $sram_clocks {
     -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
     -buffer_name sram_clock -net_name sram_clock_net
 }
+
+# SRAM CLOCK LEVEL
+# The buffer at each macro's clock pin is a stage that the registers do not
+# have, and it put the macros 50 ps behind the registers at SS, which the
+# skew across the row cannot take. Each such buffer is fed from the net one
+# level up, ahead of the leaf driver, so the macros stand level with the
+# registers around them.
+foreach pair $sram_clocks {
+  set iterm [lindex $pair 0]
+  set sram_buffer_input [[[[$iterm getNet] getFirstOutput] getInst] findITerm A]
+  set leaf_driver [[[$sram_buffer_input getNet] getFirstOutput] getInst]
+  set upper_net [[$leaf_driver findITerm A] getNet]
+  $sram_buffer_input disconnect
+  $sram_buffer_input connect $upper_net
+}
 tool_after_clock_tree $clock_max_skew
 
 estimate_parasitics -placement
