@@ -33,10 +33,15 @@ check-early: opn_part_place synth-row
 # SIGN-OFF
 # Every level from a clean checkout to GDS, then the whole sign-off run of
 # the partition and of the row, one at a time.
-signoff: signoff-part signoff-row own-checks
+signoff: signoff-part signoff-row own-checks own-checks-bad report-revision-budgets
+
+# Each run adds its figures to runs/signoff.csv. The levels run one after
+# the other; with make -k the row and the own checks still run after a
+# level that fails.
+SIGNOFF_RECORD ?= --record
 
 signoff-part: layout
-	$(SIGNOFF) run signoff/opn_part.toml --out $(SIGNOFF_OUT)/opn_part
+	$(SIGNOFF) run signoff/opn_part.toml --out $(SIGNOFF_OUT)/opn_part $(SIGNOFF_RECORD)
 
-signoff-row: signoff-part
-	$(SIGNOFF) run signoff/opn_row.toml --out $(SIGNOFF_OUT)/opn_row
+signoff-row: layout
+	$(SIGNOFF) run signoff/opn_row.toml --out $(SIGNOFF_OUT)/opn_row $(SIGNOFF_RECORD)

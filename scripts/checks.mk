@@ -83,16 +83,33 @@ check-flat-%:
 	FLAT_REPORT=$(CHECKS_DIR)/flat/$*.rpt FLOW_HOME=$(FLOW_HOME) \
 	PART_NETLIST=$(CHECK_PART_NETLIST) PART_SPEF=$(CHECK_PART_SPEF) \
 	ROW_NETLIST=$(CHECK_ROW_NETLIST) ROW_SPEF=$(CHECK_ROW_SPEF) \
-	ROW_SDC=constraints/opn_row.sdc SRAM_LIB=$(CHECK_PLATFORM)/lib/NLDM/fakeram_256x64.lib \
+	ROW_SDC=constraints/opn_row.sdc SRAM_LIB=$(CHECK_PLATFORM)/lib/NLDM/fakeram_256x64.lib FLAT_EXTRA_TCL=$(FLAT_EXTRA_TCL) \
+	FLAT_PORT_GROUPS="$(FLAT_PORT_GROUPS)" SDC_REVISION=$(SDC_REVISION) \
 	  $(CHECK_STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
 	  > $(CHECKS_DIR)/flat/$*.log 2>&1; status=$$?; grep "^PASS\|^FAIL\|^INFO\|^Error" $(CHECKS_DIR)/flat/$*.log; exit $$status
+
+# REVISION BUDGETS
+# Flat timing at SS with the second floorplan's budgets (mesh links 55%,
+# inject inputs 48%), reported for the credit, link and inject inputs. The
+# report is read, not judged: the base revision is signed off at its own
+# budgets.
+REVISION_GROUPS = nlink_out_credit* slink_out_credit* nlink_in_* slink_in_* inj_data* inj_valid*
+
+report-revision-budgets:
+	@mkdir -p $(CHECKS_DIR)/revision
+	-$(MAKE) --no-print-directory check-flat-func_ss CHECKS_DIR=$(CHECKS_DIR)/revision SDC_REVISION=eco \
+	  FLAT_PORT_GROUPS="$(REVISION_GROUPS)" > $(CHECKS_DIR)/revision/report.log 2>&1
+	@grep "^INFO port group\|^PASS slack\|^FAIL slack" $(CHECKS_DIR)/revision/report.log
+	@test $$(grep -c "^INFO port group" $(CHECKS_DIR)/revision/report.log) -eq 12 \
+	  || { echo "FAIL report-revision-budgets: port groups missing, see $(CHECKS_DIR)/revision/report.log"; exit 1; }
 
 # BAD INPUTS
 # Each check is run once on an input broken on purpose and must fail:
 # a scan flop whose scan input is tied to scan_en, an RTL copy whose
 # stream output valid has no reset, a partition DEF with every cell made
-# SLVT, a row DEF with the east partition moved 5 um east, and flat timing
-# without the row's parasitics.
+# SLVT, a row DEF with the east partition moved 5 um east, flat timing
+# without the row's parasitics, and a row whose clock net to partitions 6
+# and 7 carries 200 fF more than its wire.
 BAD_DIR = $(CHECKS_DIR)/bad
 
 define expect_failure
@@ -103,7 +120,7 @@ define expect_failure
 	fi
 endef
 
-.PHONY: own-checks-bad
+.PHONY: own-checks-bad report-revision-budgets
 own-checks-bad:
 	@rm -rf $(BAD_DIR) && mkdir -p $(BAD_DIR)
 	sed '0,/\.SI(/s/\.SI([^)]*)/.SI(scan_en)/' $(CHECK_PART_NETLIST) > $(BAD_DIR)/opn_part_scan.v
@@ -117,3 +134,4 @@ own-checks-bad:
 	  > $(BAD_DIR)/opn_row_channel.def
 	$(call expect_failure,$(CHECK_PYTHON) scripts/outline.py --row $(BAD_DIR)/opn_row_channel.def --part-lef $(CHECK_PART_LEF),outline)
 	$(call expect_failure,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-flat-func_ss CHECKS_DIR=$(BAD_DIR) CHECK_ROW_SPEF=$(BAD_DIR)/none.spef,flat)
+	$(call expect_failure,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-flat-func_ss CHECKS_DIR=$(BAD_DIR)/skew FLAT_EXTRA_TCL=tests/cases/flat_skew_load.tcl,skew)

@@ -81,8 +81,7 @@ read_sdc $row_sdc
 # REPORTS
 set report $::env(FLAT_REPORT)
 file mkdir [file dirname $report]
-set latency_file [file rootname $report]_latency.rpt
-report_clock_latency -digits 1 > $latency_file
+report_clock_latency -digits 1 > [file rootname $report]_latency.rpt
 report_parasitic_annotation > [file rootname $report]_annotation.rpt
 set handle [open [file rootname $report]_annotation.rpt]
 foreach line [split [read $handle] \n] {
@@ -97,46 +96,125 @@ report_checks -path_delay max -format full_clock_expanded >> [file rootname $rep
 report_checks -path_delay min -format full_clock_expanded >> [file rootname $report]_hold.rpt
 
 # SKEW AND INSERTION DELAY
-# The latency report gives, for each clock and edge, the least and the
-# greatest arrival over every register and macro clock pin of the design.
-# The rising edge clocks every register, so its spread is the skew.
-set clock ""
-set edge ""
-set latencies {}
-set handle [open $latency_file]
-while {[gets $handle line] >= 0} {
-  if {[regexp {^Clock (\S+)} $line -> clock]} {
-    continue
-  }
-  if {[regexp {^(rise|fall) -> (rise|fall)} $line -> edge]} {
-    continue
-  }
-  if {[regexp {^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency\s*$} $line -> low high]} {
-    if {$clock eq "" || $edge eq ""} {
-      close $handle
-      puts "FAIL flat_timing: latency line without a clock: $line"
-      exit 1
-    }
-    dict set latencies $clock $edge [list $low $high]
-  }
+# Skew is the spread of the rising edge's arrival over every register and
+# SRAM clock pin of the design, partitions included, with the derates
+# taken off: the derates belong to the slack checks, not to the tree.
+# Clock gates are stages of the tree, so their pins are not counted.
+# Each pin's arrival is taken midway between its early and late value,
+# which differ by the slews that reach the tree's cells.
+if {[info exists ::env(FLAT_EXTRA_TCL)] && $::env(FLAT_EXTRA_TCL) ne ""} {
+  source [input_file FLAT_EXTRA_TCL]
 }
-close $handle
+set latency_file [file rootname $report]_skew.rpt
+set handle [open $latency_file w]
+unset_timing_derate
+set macro_pins {}
+foreach macro [get_cells -quiet -hierarchical -filter "ref_name == fakeram_256x64" *] {
+  lappend macro_pins [get_pins [get_full_name $macro]/clk]
+}
+set macros_clocked {}
 
-set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
-foreach name $clocks {
-  if {![dict exists $latencies $name rise]} {
-    fail "skew $name: no latency reported"
+# Returns the arrival of the clock's rising edge at a pin, or "".
+proc rise_arrival {pin name} {
+  with_output_to_variable text [list report_arrival $pin]
+  set head "($name ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  return [expr {($late + $early) / 2.0}]
+}
+
+# In shift mode scan_en holds every clock gate enabled, and the timer
+# passes no rising edge through a gate held so, which leaves the registers
+# behind the gates without a clock. The tree is the same in both modes, so
+# the skew is measured in functional mode only.
+set skew_clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+if {$mode ne "func"} {
+  puts "INFO skew: measured in functional mode only, not in $mode mode"
+  set skew_clocks {}
+  set macro_pins {}
+}
+foreach name $skew_clocks {
+  set arrivals {}
+  set unclocked {}
+  foreach pin [all_registers -clock_pins -edge_triggered -rise_clock [get_clocks $name]] {
+    set arrival [rise_arrival $pin $name]
+    if {$arrival eq ""} {
+      lappend unclocked [get_full_name $pin]
+    } else {
+      lappend arrivals [list $arrival [get_full_name $pin]]
+    }
+  }
+  foreach pin $macro_pins {
+    set arrival [rise_arrival $pin $name]
+    if {$arrival ne ""} {
+      lappend arrivals [list $arrival [get_full_name $pin]]
+      lappend macros_clocked [get_full_name $pin]
+    }
+  }
+
+  # Partition 7's east input buffer never loads, because the east region
+  # ties its link inputs off, so its clock gates never pass a clock. Any
+  # other register without an arrival fails.
+  set tied [lsearch -all -inline -glob $unclocked {g_part\[7\].u_part/u_router.g_link\[2\].u_buffer.*}]
+  set unclocked [lsearch -all -inline -not -glob $unclocked {g_part\[7\].u_part/u_router.g_link\[2\].u_buffer.*}]
+  if {[llength $tied] > 0} {
+    puts "INFO skew $name: [llength $tied] clock pins of partition 7's tied east input buffer have no clock and are left out"
+  }
+  if {[llength $unclocked] > 0} {
+    fail "skew $name: [llength $unclocked] clock pins without an arrival: [lrange $unclocked 0 4]"
+  }
+  if {[llength $arrivals] == 0} {
+    fail "skew $name: no clock pins"
     continue
   }
-  lassign [dict get $latencies $name rise] low high
+
+  # Spread of each group: the top's registers, each partition's registers
+  # and the SRAMs.
+  set groups {}
+  foreach item $arrivals {
+    lassign $item arrival pin
+    if {[regexp {^g_part\[(\d)\]\.u_part/(.*)$} $pin -> index inner]} {
+      set group [expr {[string match *u_macro/clk $inner] ? "partition $index SRAMs" : "partition $index registers"}]
+    } else {
+      set group "top registers"
+    }
+    dict lappend groups $group $arrival
+  }
+  foreach group [lsort [dict keys $groups]] {
+    set values [dict get $groups $group]
+    puts $handle [format "%s %s: %d pins, %.1f to %.1f ps, mean %.1f ps" $name $group [llength $values] \
+      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+      [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+
+  set arrivals [lsort -real -index 0 $arrivals]
+  lassign [lindex $arrivals 0] low low_pin
+  lassign [lindex $arrivals end] high high_pin
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 0}]] / [llength $arrivals]}]
+  puts $handle [format "%s %d pins: earliest %.1f ps at %s, latest %.1f ps at %s, mean %.1f ps" \
+    $name [llength $arrivals] $low $low_pin $high $high_pin $mean]
   set skew [expr {$high - $low}]
-  set line [format "%s %s %s: insertion delay %.1f to %.1f ps, skew %.1f ps (at most %.0f)" \
-    $mode $corner $name $low $high $skew $max_skew]
+  set line [format "%s %s %s: insertion delay %.1f to %.1f ps (mean %.1f) over %d clock pins, skew %.1f ps (at most %.0f)" \
+    $mode $corner $name $low $high $mean [llength $arrivals] $skew $max_skew]
   if {$skew > $max_skew} {
     fail "skew $line"
   } else {
     puts "PASS skew $line"
   }
+}
+foreach pin $macro_pins {
+  if {[get_full_name $pin] ni $macros_clocked} {
+    fail "skew: SRAM clock pin [get_full_name $pin] has no clock"
+  }
+}
+close $handle
+
+# The slack checks below need the SDC's derates again.
+read_sdc $row_sdc
+if {[info exists ::env(FLAT_EXTRA_TCL)] && $::env(FLAT_EXTRA_TCL) ne ""} {
+  source [input_file FLAT_EXTRA_TCL]
 }
 
 # SLACK
@@ -167,6 +245,28 @@ foreach {kind delay} {setup max hold min} {
   }
   close $handle
   puts "INFO register to register $mode $corner $kind: worst slack [expr {$worst eq "" ? "none" : "$worst ps"}]"
+}
+
+# PORT GROUPS
+# The worst setup and hold slack from each group of ports, for a report of
+# one interface's budget.
+if {[info exists ::env(FLAT_PORT_GROUPS)] && $::env(FLAT_PORT_GROUPS) ne ""} {
+  foreach pattern $::env(FLAT_PORT_GROUPS) {
+    set ports [get_ports -quiet $pattern]
+    if {[llength $ports] == 0} {
+      fail "port group $pattern: no such ports"
+      continue
+    }
+    foreach {kind delay} {setup max hold min} {
+      set path [lindex [find_timing_paths -from $ports -path_delay $delay] 0]
+      if {$path eq ""} {
+        fail "port group $pattern: no $kind path"
+        continue
+      }
+      puts [format "INFO port group %s %s %s %s: worst slack %.1f ps to %s" $mode $corner $pattern $kind \
+        [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+  }
 }
 
 set summary [open $report w]
