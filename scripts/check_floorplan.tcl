@@ -149,18 +149,29 @@ proc check_chain {start_net out_port clock} {
 # PARTITION
 proc check_partition {} {
   global block die width height dbu blocks
-  global target_utilization pair_channel width_step macro_halo macro_halo_north
+  global target_utilization pair_channel width_step macro_halo macro_halo_north cell_growth
 
-  # Cells, taps and macros over the core, as sign-off counts it.
+  # Cells, taps and macros over the core, as sign-off counts it. The outline
+  # is sized for the routed cells, which the flow measures at cell_growth
+  # times the scan netlist's, so the placed cells are projected by that
+  # factor before they are held to the target.
   set core [$block getCoreArea]
   set used 0.0
+  set macro_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set used [expr {$used + $area}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    }
   }
-  set utilization [expr {$used / ([um [$core dx]] * [um [$core dy]])}]
-  result utilization [expr {abs($utilization - $target_utilization) <= 0.05}] \
-    [format "%.1f%% against %.0f%% +-5" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  set utilization [expr {$used / $core_area}]
+  set projected [expr {($macro_area + ($used - $macro_area) * $cell_growth) / $core_area}]
+  result utilization [expr {abs($projected - $target_utilization) <= 0.05}] \
+    [format "%.1f%% placed, %.1f%% with the cells grown by %.2f, against %.0f%% +-5" [expr {100 * $utilization}] \
+      [expr {100 * $projected}] $cell_growth [expr {100 * $target_utilization}]]
 
   # Each pair is flush with the south edge and its own side edge, the west
   # macro mirrored, so both pin edges face the channel.
