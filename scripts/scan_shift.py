@@ -235,7 +235,9 @@ class Tracer:
         net = module.resolve(start_bit)
         flops, inversions, seen = [], 0, set()
         while True:
-            found, extra = self.step(module, net, 8)
+            # Hold repair can string dozens of buffers between two flops of a
+            # chain, so the search passes up to 64 of them.
+            found, extra = self.step(module, net, 64)
             inversions += extra
             if found is None:
                 result = ("broken", flops, inversions, net)
