@@ -67,6 +67,7 @@ carries every fix.
      - Symmetric top tree: a trunk to the middle channel, then balanced binary branches with equal buffers and wire, clock wires estimated on M6 and M7.
      - our own skew script on flat timing of the row at SS and FF, not yet run
 
+
 The review also recomputed these and found them to close: the partition area
 (51.8% at the estimate), the top area (44% of 40 x 92 um), the pins of every
 edge (under a third of the tracks), the cycle of SRAM read, compare and write
@@ -74,3 +75,38 @@ edge (under a third of the tracks), the cycle of SRAM read, compare and write
 read data merge), link outputs at 55%, inject inputs at 48%, the register port
 at 35%, and the revision's AXI4-Stream pins on the top's own north edge. It
 did not work through the IR plan.
+
+A second review of the plan, against the statement of work and the plan
+alone, worked four cases through it after the first full pass. All four
+held. Case 2 was a gap in the specification; the others were faults of the
+frozen RTL and were fixed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R11
+     - Left operands for PE 0 are stored under alternating ``instr[0]``, then their right operands arrive back to back with ``ej_ready`` high. With two-entry eject FIFOs reserved from the dequeue onward, a word holds its entry for four cycles, so the unit takes one token every two cycles. A rate run that rotates ``dst_pe`` reads 100%.
+     - high
+     - Eject FIFOs of four entries, and the dequeue rule counts against four. One PE then takes one word a cycle.
+     - testbench run ``workload``: the one-PE rate, and ``match_rate_pct`` reports the lower of the rotating and the one-PE rate; run ``latency``: ``ej_ready`` held low with a full FIFO while more pairs arrive, and the per-PE room count. Model ``model/match_pipe.m``
+   * - R12
+     - A PE that finishes injecting before it takes the next word runs a 32-leaf fan-out of bypass tokens to itself. The path back to it holds about 19 words at depth 4, the tree needs 32, and the PE waits for ``inj_ready`` while the mesh waits for ``ej_ready``.
+     - high
+     - The interface requires a PE to take eject words whatever ``inj_ready`` is, and to hold the tokens it has produced. The specification derives the storage the mesh provides and leaves the rest to the program.
+     - testbench run ``fanout``: a PE model that turns each bypass word into two tokens for itself completes the tree with ``ej_ready`` independent of ``inj_ready``
+   * - R13
+     - ``reg_rst_n`` pulses while a master holds ``reg_req`` high for an allocation. Forwarding the request again after the reset allocates a second ID, and waiting for ``reg_req`` to fall hangs the four-phase master.
+     - high
+     - A request held high through a whole front-end reset is answered with all ones, never forwarded, and flagged in ID bit 4. ``LIVE`` is readable, so an orphaned ID can be freed.
+     - testbench run ``reg_reset``: the held request before and after the core acts, and a request in the first cycle after the reset. Model ``model/reg_handshake.m``
+   * - R14
+     - Left, left, right for one context leaves the right operand stored after the side clash. The context is freed, its ID is issued again, and the new context's left operand pairs with the old right operand.
+     - medium
+     - A context may be freed only with none of its tokens waiting or in flight. Register ``CLEAR`` (0x00C) repeats the 256-cycle store clear in every partition, for use with the mesh idle.
+     - testbench run ``clear``: the clash, a free, ``CLEAR``, and the same ID used again; a token that arrives during the clear waits and pairs afterwards

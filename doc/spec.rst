@@ -883,13 +883,16 @@ partitions.
 Outline at RTL freeze
 ---------------------
 
-The RTL is frozen at commit 1fccbfc. The floorplan scripts size the
-partition for its routed cell area, which is the scan netlist's cell area
-times 1.34 (the growth measured from synthesis through routing, with the
-clock tree, repair and hold buffers), so that the routed partition holds
-52% of its core. With 2,632 um2 of scan-netlist cells, 3,527 um2 routed and
-2,809 um2 of macros, the partition needs 12,184 um2 at 52%, and the height
-equation above gives 95.40 um, rounded to 352 rows.
+The RTL was frozen at commit 1fccbfc. The second review of the plan changed
+it at commit 88e46bc (four-entry eject FIFOs, the store clear and the held
+request abort), which grew the partition's scan-netlist cells from 2,632 to
+3,054 um2, so the outline below is that of 88e46bc. The floorplan scripts
+size the partition for its routed cell area, which is the scan netlist's cell
+area times 1.34 (the growth measured from synthesis through routing, with the
+clock tree, repair and hold buffers), so that the routed partition holds 52%
+of its core. With 3,054 um2 of scan-netlist cells, 4,093 um2 routed and
+2,809 um2 of macros, the partition needs 13,272 um2 at 52%, and the height
+equation above gives 99.34 um, rounded to 366 rows.
 
 .. list-table::
    :header-rows: 1
@@ -899,37 +902,61 @@ equation above gives 95.40 um, rounded to 352 rows.
      - height (um)
      - die area (um2)
    * - ``opn_part``
-     - 127.872
-     - 95.580
-     - 12,222
+     - 133.920
+     - 99.360
+     - 13,306
    * - ``opn_row``
-     - 1,146.096
-     - 95.580
-     - 109,544
+     - 1,194.480
+     - 99.360
+     - 118,684
 
-The row is 40.176 + 8 x 127.872 + 7 x 10.368 + 10.368 = 1,146.096 um long,
-11.99 times its height. The routed partition reads 51.9% utilization.
+The row is 40.176 + 8 x 133.920 + 7 x 10.368 + 10.368 = 1,194.480 um long,
+12.02 times its height.
 
 Clock tree
 ==========
 
 Each partition builds its own tree to a common insertion delay, with its port
-registers near the mean arrival.
+registers near the mean arrival. The SRAM clock pins are taken off the clock
+net before the tree is built, so that the macros get no tree of their own,
+and are then hung on the register tree. Each macro clock pin gets a buffer
+beside it for its slew, fed from the net one level above the leaf driver,
+so that the macros stand level with the registers around them.
 
-The top's tree is symmetric. A trunk runs from the west clock pin to the
-middle channel, between partitions 3 and 4. From there a balanced binary tree
-with equal buffer counts and wire lengths reaches the eight partition clock
-pins and the top's own registers. Buffers stand only in the west region and
-the channels. Clock wires are estimated on M6 and M7. At the plan's outline
-every leaf is about 1,100 um of wire from the pin (571 um of trunk, then 268,
-134 and 129 um). The clock pins of partitions 1, 3, 5 and 7 lie only 5 um
-from their branch point, and their leaves are given the same length as the
-others.
+The top's tree is balanced over the eight partition clock pins, which stand
+one partition pitch apart on the partitions' west edges. Slot k is the place
+just west of partition k's pin: the west region for partition 0, channel k - 1
+for the others. Buffers stand only in these slots, and clock wires are
+estimated on M6 and M7.
 
-A one-sided spine through the channels would reach partition 7 after about
-476 ps at SS and 311 ps at FF. Cells added to balance the near partitions
-would leave about 54 ps of mismatch between the corners. The symmetric tree
-keeps the same cells and wires on every path instead.
+* A trunk runs from the west clock pin through slots 0 to 3, one repeater a
+  slot.
+* A balanced tree over eight pins a slot apart has its root midway between
+  slots 3 and 4, inside partition 3. The trunk end therefore feeds two branch
+  heads, in slot 3 and slot 4, and the head in slot 3 gets a buffer ahead of
+  it in place of the other head's slot of wire.
+* Each head feeds two nodes two slots away through a repeater (slot 3 feeds
+  slots 1 and 5, slot 4 feeds slots 2 and 6), and each node feeds the leaves
+  one slot away on either side.
+* The leaf of partition k stands in slot k and drives only that partition's
+  pin, so no leaf net crosses a partition.
+* The top's own registers hang on the node in slot 1, beside partition 0's
+  leaf, through a tap, a short delay line and a tree of their own, which
+  together match the partitions' insertion delay.
+
+Every partition is eight buffers from the pin, with the same wire on every
+path but the one slot at the heads. Trunk and branches use SLVT buffers
+(BUFx16f), and the partitions' own trees use SLVT buffers too. Both keep the
+insertion delay short, because the row's 5% derates act on the whole clock
+path of an input that comes from a row pin: such an input counts from the mean
+arrival of the top's registers, and the timer gives no credit for the part of
+the tree that this reference shares with the partition's clock.
+
+An earlier tree fed the two partitions beside each channel from one buffer in
+that channel. Each partition's pin is on its west edge, so one of the two
+lay a whole partition pitch down the wire and its registers came 56 ps later
+at SS, which cost that much of the window between setup and hold at the row's
+inputs (run record of 2026-12-20, row clock tree).
 
 The skew across the block, partitions included and measured flat, is at most
 100 ps. We budget it as follows (plan estimates).
