@@ -20,8 +20,9 @@ Placement
 * Partitions sit at a pitch of one partition width and a 10.368 um channel,
   starting 40.176 um from the west end, and a 10.368 um east region closes the
   strip. Each serves four PEs above and four below, so the PEs are expected at
-  a quarter of that pitch (about 33.5 um at the plan's outline). PE *p* (0 to
-  31, west to east) injects on lane *p* and receives on eject lane *p*.
+  a quarter of that pitch (36.1 um at the outline given in the specification).
+  PE *p* (0 to 31, west to east) injects on lane *p* and receives on eject
+  lane *p*.
 * The south links of row *r* connect to the north links of row *r* + 1, lane
   by lane: ``slink_out_*`` to ``nlink_in_*`` and ``nlink_in_credit`` back to
   ``slink_out_credit``, and the same the other way.
@@ -77,9 +78,11 @@ Clocks and resets
 * ``rst_n`` is the mesh-wide core reset, shared with the other rows and the
   PEs, and connected raw. Both ends of every link must be reset together. The
   row synchronizes it in the top and in every partition.
-* ``reg_rst_n`` resets the register port front end alone. It is meant to be
-  shared with the register requester, which keeps ``reg_req`` low in at least
-  one ``reg_clk`` cycle of the reset.
+* ``reg_rst_n`` resets the register port front end alone. A request that the
+  requester holds high through the whole reset is answered with all ones,
+  never reaches the core, and sets the abort bit of the ID register. The
+  core may or may not have acted on it, so software reads ``LIVE`` after such
+  an answer and frees an allocation that has no owner.
 * ``clk`` must run during reset and be at least as fast as ``reg_clk``. Each
   reset must be asserted across at least one rising edge of ``clk`` and one
   of ``reg_clk``.
@@ -130,7 +133,20 @@ Software brings a row up as follows:
 #. Write LIMIT if fewer than 32 live contexts are wanted.
 
 Contexts are then allocated by reading ALLOC and freed by writing FREE, once
-all their operands have left the stores.
+none of their tokens waits in a store or is in flight. A CLASH word means
+that an operand may be left in a store. Before that context's ID or class is
+used again, software idles the mesh and writes CLEAR in every row, which
+clears all the stores again and is acknowledged when the clear is done.
+
+PE ports
+========
+
+A PE must take eject words whatever the state of its own inject port:
+``ej_ready`` may not wait for ``inj_ready``, and the PE holds the tokens it
+has produced until the row takes them. A PE that first finishes injecting
+and only then takes the next word can deadlock the mesh with a fan-out of
+bypass tokens, because the network's own storage on the way back to the PE
+is finite. The specification gives that storage and the rule.
 
 Power
 =====
