@@ -114,3 +114,53 @@ from the sign-off command's output.
      - n/a
      - n/a
      - 2026-12-20-row-input-hold.rst
+   * - RVT BUFx12 tree with shared channel buffers, then SLVT BUFx16f with one leaf a partition (previous partition views)
+     - opn_row
+     - clock tree (trials)
+     - -113.0 to -35.2
+     - -42,237 to -587
+     - -37.1 to -50.4
+     - n/a
+     - n/a
+     - n/a
+     - 2026-12-20-row-clock-tree.rst
+   * - second review RTL (commit 88e46bc), SLVT tree, LVT hold buffers, input hold margins 50 to 70 ps
+     - opn_part
+     - routed, GDS, views
+     - -6.7 then +20.5 (flow)
+     - 0
+     - +2.6 then +6.3 (flow)
+     - 0
+     - 0 (router)
+     - 3,949 um2, 51.5%
+     - 2026-12-20-row-clock-tree.rst
+   * - delay line of the top's registers, two to seven SLVT cells
+     - opn_row
+     - routed
+     - +10.4 to +54.1 (flow)
+     - 0
+     - -27.6 to +7.9 (flow)
+     - 0
+     - 0 (router)
+     - n/a
+     - 2026-12-20-row-clock-tree.rst
+   * - flat timing, SRAM clocks one level up
+     - opn_row with partitions
+     - routed
+     - +25.6, then +13.2 at SS
+     - 0
+     - +33.7, then +32.2 at SS
+     - n/a
+     - n/a
+     - skew 106.2, then 68.8 ps at SS
+     - 2026-12-20-row-clock-tree.rst
+   * - clean checkout, make -k signoff (commit 40ce965's flow)
+     - opn_part
+     - routed, GDS, views, whole sign-off run: SIGNOFF PASS
+     - +20.9 (sign-off)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 3,949 um2, 51.5%
+     - 2026-12-20-release.rst, excerpts/opn_part-signoff-3.txt

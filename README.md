@@ -15,78 +15,78 @@ matching unit with four 256 x 64 SRAMs, eject stage) under the row top
 
 ![Row layout](runs/opn_row.png)
 
-**Status:** the partition `opn_part` is signed off (SIGNOFF PASS); the row
-`opn_row` is not. See "Closed and open" below.
+**Status:** the partition `opn_part` is signed off (SIGNOFF PASS). The row
+`opn_row` is not: its sign-off run is OPEN on two items that the sign-off
+command cannot judge at a row whose pins lie on its partitions' pins. See
+"Closed and open" below.
 
 ## Targets and results
 
-Figures come from the build of commit 704bd5d's flow (runs of 2026-12-20)
-unless the row names another. "Sign-off" is the `signoff` command's run; the
-records in `runs/` give the reports.
+Figures come from `make -k signoff` in a clean checkout, with the layout of
+commit 40ce965's flow (runs of 2026-12-20, record in
+runs/2026-12-20-release.rst), unless the row names another. "Sign-off" is the
+`signoff` command's run; "flat" is the project's flat timing of the routed
+row with every partition's parasitics.
 
 | target | specification | `opn_part` | `opn_row` |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 937 ps, slack >= 0 | +2.1 ps (sign-off, PASS) | -45.6 ps on pin-to-pin credit inputs (sign-off, open) |
-| hold at SS and FF | slack >= 0 | +6.3 ps at FF, +38.1 ps at SS (sign-off) | -31.0 ps on pin-to-pin link inputs (sign-off, open) |
+| core clock, setup at SS with 5% OCV | 937 ps, slack >= 0 | +20.9 ps (sign-off) | +26.4 ps on the partition views (sign-off); flat +13.2 ps |
+| hold at SS and FF | slack >= 0 | +8.1 ps at FF, +38.5 ps at SS (sign-off) | +3.9 ps at FF, +30.2 ps at SS (sign-off); flat +32.2 ps at SS |
 | register port clock, scan shift | 5 ns, 10 ns | met (sign-off) | met (sign-off) |
-| port budgets, uncertainty, derates | limits file | sdc passes | sdc passes |
-| outline | 12:1 strip | 127.9 x 95.6 um | 1,146.1 x 95.6 um, 12.0:1 |
-| partition utilization | 52% | 51.9% routed (sign-off) | n/a |
+| port budgets | links 45%, PE ports and AXI4-Stream 40%, register port 35% | sdc passes; the partition takes the revision's 55% and 48% already | sdc passes at the base budgets; the revision's budgets are reported by `make report-revision-budgets` |
+| outline | 12:1 strip | 133.9 x 99.4 um | 1,194.5 x 99.4 um, 12.02:1 |
+| partition utilization | 52% | 51.5% routed (sign-off) | n/a |
 | channels | at most 12 um | n/a | 10.4 um |
 | layers | partition M1-M5, top to M7 | routing passes | routing passes |
-| SLVT share | at most 35% | 7.0% | 3.2% of its own cells, 6.9% of the row (build before the grid change) |
-| skew across the block | at most 100 ps | tree 8.7 ps | 96.9 ps at SS over register clock pins (flow measurement, build before the grid change); own script open |
-| static IR drop | 1% per level | 0.41%, 23.8 mW with 2 mW per SRAM (sign-off) | 0.82% with the partitions' 190.5 mW (sign-off) |
-| DRC, LVS | clean | pass (sign-off) | LVS passes; DRC passed on an earlier build (runs/excerpts/opn_row-signoff-1.txt), not rerun since the grid change |
-| cells | about 205,000 placed, 24,000 and 12,500 (estimates) | 12,120 synthesized, 21,688 placed | 3,537 synthesized, 5,720 placed of its own; row 100,497 synthesized and 179,224 placed (87% of 205,000) |
-| link rate, match rate | 100% | 100, 100 (testbench) | 100, 100 (testbench) |
+| SLVT share | at most 35% | 12.1% | 2.0% of its own cells, 11.9% of the row |
+| skew across the block | at most 100 ps | tree 24.9 ps (sign-off) | 68.8 ps at SS over every register and SRAM clock pin (flat) |
+| static IR drop | 1% per level | 0.44%, 23.3 mW with 2 mW per SRAM (sign-off, estimate: typical-only SRAM model) | 0.69% with the partitions' 187.8 mW (sign-off, estimate) |
+| DRC, LVS | clean | pass (sign-off) | pass (sign-off; DRC on 240 of the die's 1,200 windows, as the command samples) |
+| cells | about 205,000 placed; 24,000 and 12,500 (estimates) | 14,423 synthesized, 25,499 placed | 3,562 synthesized, 5,283 placed of its own; the row places 209,275 (102% of 205,000) |
+| link rate, match rate | 100% | 100, 100 (testbench) | 100, 100 (testbench; the match rate is the lower of rotating PEs and one PE) |
 | pair latency | at most 5 cycles from leaving the router | 3 cycles (RTL assertion and testbench) | inject pin to eject valid 6 cycles |
-| mutants, coverage | 85%/70% caught, 90% lines and branches | 28/30, 20/20; coverage passes | 29/30, 20/20; coverage passes |
+| mutants, coverage | 85%/70% caught, 90% lines and branches | 29/30, 19/20; 99.1% lines, 99.3% branches | 29/30, 19/20; 100% lines and branches |
 | ECO revision | second floorplan, at most 3% of cells | not started | not started |
 
 ## Closed and open
 
 Closed, with the sign-off command's figures:
 
-- RTL of every unit at full size, all 32 SRAMs, frozen at commit 1fccbfc.
-  From there an RTL change needs a reason from a report, a review or a
-  failing test, written in its commit.
-- The testbench (nine runs, 9 s in Verilator) passes in Verilator and in the
-  simulator, reads link_rate_pct and match_rate_pct at 100, and catches the
-  mutants above. The three Murphi models hold (`make model`).
+- RTL of every unit at full size, all 32 SRAMs. It was frozen at commit
+  1fccbfc and changed at commit 88e46bc for three faults that a second
+  review of the plan found (four-entry eject FIFOs so that one PE gets a
+  word every cycle, an answer to a register request held through a
+  front-end reset, and a store clear command). An RTL change needs a reason
+  from a report, a review or a failing test, written in its commit.
+- The testbench (eleven runs, about 9 s in Verilator) passes in Verilator
+  and in the simulator and reads link_rate_pct and match_rate_pct at 100.
+  The three Murphi models hold (`make model`).
 - The partition `opn_part` is routed to GDS with its hand-off views and
-  passes its whole sign-off run (SIGNOFF PASS, 27 checks, record in
-  runs/excerpts/opn_part-signoff-2.txt and runs/signoff.csv).
-- The row `opn_row` is routed to GDS on the partition's routed views, with
-  the symmetric clock tree of the plan. Placement, routing, LVS, grid,
-  power, IR (0.82%), equivalence, structure, crossings, clocks, constraints
-  and the partition's level pass.
+  passes its whole sign-off run (SIGNOFF PASS, record in
+  runs/excerpts/opn_part-signoff-3.txt and runs/signoff.csv).
+- The row `opn_row` is routed to GDS on the partition's routed views. Its
+  whole sign-off run passes 26 checks, slack, DRC, LVS, IR and the
+  partition's level among them (runs/excerpts/opn_row-signoff-3.txt).
+- The row's clock tree is balanced over the partitions' clock pins, with one
+  leaf buffer beside each pin (runs/2026-12-20-row-clock-tree.rst).
 - Scan: eight chains through all partitions and back, and one chain of the
   `reg_clk` flops, shift in simulation; no control output is unknown after
   reset (own checks).
 
 Open (listed in `signoff/pending`; the design is **not signed off**):
 
-- Row slack at the inputs that go straight onto partition pins: the row's
-  derates over about 950 ps of clock insertion leave these paths a window
-  about 60 ps short (setup -45.6 ps, hold -31.0 ps).
 - Row parasitics and port buffers: the row's pins lie on the partition pins,
-  as planned, so the sign-off command finds those nets without parasitics
-  and those ports without a top-level buffer. Both are listed as faults of
-  the command, with the checks that stand in.
-- Own checks, on the build before the grid change: flat setup at SS reads
-  -66.1 ps on the credit inputs; the skew script counts clock-gate pins and
-  derates (300.9 ps) where the spread over register clock pins is 96.9 ps.
-- The row's whole sign-off run on this build has not been made. Every
-  group but DRC, coverage, mutants and gate-level simulation ran on it
-  (runs/excerpts/opn_row-signoff-2.txt); DRC (about 50 minutes at this
-  level) and gate-level simulation passed on an earlier build
-  (runs/excerpts/opn_row-signoff-1.txt), before the row's strap density was
-  doubled.
-- The row synthesizes to 100,497 cells and places 179,224 (scan, clock
-  trees, repair and hold buffers included) against the estimate of 205,000,
-  at the largest buffer depth (6). The RTL needs fewer cells than the plan
-  assumed, and nothing is added to reach the estimate.
+  as planned, so the sign-off command finds 7,360 nets without parasitics
+  and 7,409 ports without a top-level buffer. Both stay listed as faults of
+  the command (retried with version 1.6d, which reads them the same way),
+  with the checks that stand in: the same run's routing and LVS, and the
+  partition's own parasitics and port buffers.
+- The second floorplan's budgets (mesh links 55%, inject inputs 48%) are
+  met by the partition alone, but at the row the credit and inject inputs
+  read about 20 ps short of them: such an input counts from the top's
+  registers, and the derates over the shared trunk earn no credit. The row
+  is signed off at the base budgets; `make report-revision-budgets` gives
+  the figures for the revision.
 - The ECO revision has not been started.
 
 ## Building and testing
@@ -106,7 +106,7 @@ levels. Other targets:
 | `make model` | the Murphi models of the link credit loop, the matching pipeline and the register handshake (outside CI) |
 | `make synth` | synthesis of both levels |
 | `make opn_part_place`, `make opn_row_place` | floorplan, power grid, scan and placement of one level |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command on each |
+| `make -k signoff` | every level from a clean checkout to GDS, the sign-off command on each, the own checks with their bad inputs, and the revision's budgets |
 
 Tools the project needs: the sign-off command `signoff` (installed on the
 build machine; the project's configurations are in `signoff/`), the
