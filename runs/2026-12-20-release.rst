@@ -60,3 +60,46 @@ Against the previous record (runs 2026-12-20, sign-off), the row's setup went
 from -45.6 to +26.4 ps and its hold from -31.0 to +3.9 ps (see
 2026-12-20-row-clock-tree.rst). Power and IR rest on the SRAM's typical-only
 model and are estimates.
+
+Own checks
+----------
+
+All pass on the same layout, and each fails on its bad input:
+
+::
+
+    PASS scan_shift opn_part: 16 chains, 6060 flops
+    PASS scan_shift opn_row: 9 chains, 49830 flops
+    PASS opn_row with 8 partitions: 209275 cells, RVT 115908, LVT 68518, SLVT 24849, SLVT share 11.9% (limit 35%)
+    PASS strip aspect: 1194.480 x 99.360 um, 12.02:1 (about 12:1, +-10%)
+    PASS skew func ss clk: insertion delay 549.3 to 618.0 ps (mean 590.1) over 49436 clock pins, skew 68.8 ps (at most 100)
+    PASS skew func ff clk: insertion delay 373.1 to 426.7 ps (mean 404.1) over 49436 clock pins, skew 53.6 ps (at most 100)
+    PASS slack func ss setup: WNS 13.2 ps, TNS 0.0 ps
+    PASS slack func ff hold: WNS 7.9 ps, TNS 0.0 ps
+    FAIL skew func ss clk: insertion delay 549.3 to 690.8 ps (mean 599.9) over 49436 clock pins, skew 141.5 ps (at most 100)
+    PASS skew: the check failed as it must
+
+Flat timing in shift mode passes at both corners (hold +32.2 ps at SS,
++7.9 ps at FF); its skew is measured in functional mode only, because the
+timer passes no edge through a clock gate held enabled by ``scan_en``.
+
+Revision budgets
+----------------
+
+``make report-revision-budgets``, flat timing at SS with the second
+floorplan's budgets, reads:
+
+=========================  ============  ==========
+inputs                     setup         hold
+=========================  ============  ==========
+``nlink_out_credit``       -25.4 ps      +90.5 ps
+``slink_out_credit``       -25.2 ps      +86.2 ps
+``nlink_in_*``             -27.3 ps      +99.5 ps
+``slink_in_*``             -27.8 ps      +84.4 ps
+``inj_data``               -22.8 ps      +120.2 ps
+``inj_valid``              -18.2 ps      +127.0 ps
+=========================  ============  ==========
+
+The base revision meets its own budgets with the same layout. The hold
+figures are at SS; the hold buffers that these inputs carry are sized for
+FF, where flat hold is +7.9 ps.

@@ -164,3 +164,23 @@ from the sign-off command's output.
      - 0 (sign-off)
      - 3,949 um2, 51.5%
      - 2026-12-20-release.rst, excerpts/opn_part-signoff-3.txt
+   * - clean checkout, make -k signoff (commit 40ce965's flow)
+     - opn_row
+     - routed, GDS, views, whole sign-off run: OPEN on parasitics and port buffers (tool rows)
+     - +26.4 (sign-off); flat +13.2 at SS
+     - 0
+     - +3.9 (sign-off, FF); flat +7.9 at FF
+     - 0
+     - 0 (sign-off, 240 of 1,200 windows)
+     - 846 um2 of its own in 118,684 um2
+     - 2026-12-20-release.rst, excerpts/opn_row-signoff-3.txt
+   * - flat timing with the revision's budgets
+     - opn_row with partitions
+     - routed
+     - -27.8 at SS
+     - -35,151 at SS
+     - +32.2 at SS
+     - n/a
+     - n/a
+     - n/a
+     - 2026-12-20-release.rst

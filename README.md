@@ -30,8 +30,8 @@ row with every partition's parasitics.
 
 | target | specification | `opn_part` | `opn_row` |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 937 ps, slack >= 0 | +20.9 ps (sign-off) | +26.4 ps on the partition views (sign-off); flat +13.2 ps |
-| hold at SS and FF | slack >= 0 | +8.1 ps at FF, +38.5 ps at SS (sign-off) | +3.9 ps at FF, +30.2 ps at SS (sign-off); flat +32.2 ps at SS |
+| core clock, setup at SS with 5% OCV | 937 ps, slack >= 0 | +20.9 ps (sign-off) | +26.4 ps on the partition views (sign-off); flat +13.2 ps at SS |
+| hold at SS and FF | slack >= 0 | +8.1 ps at FF, +38.5 ps at SS (sign-off) | +3.9 ps at FF, +30.2 ps at SS (sign-off); flat +7.9 ps at FF, +32.2 ps at SS |
 | register port clock, scan shift | 5 ns, 10 ns | met (sign-off) | met (sign-off) |
 | port budgets | links 45%, PE ports and AXI4-Stream 40%, register port 35% | sdc passes; the partition takes the revision's 55% and 48% already | sdc passes at the base budgets; the revision's budgets are reported by `make report-revision-budgets` |
 | outline | 12:1 strip | 133.9 x 99.4 um | 1,194.5 x 99.4 um, 12.02:1 |
@@ -39,7 +39,7 @@ row with every partition's parasitics.
 | channels | at most 12 um | n/a | 10.4 um |
 | layers | partition M1-M5, top to M7 | routing passes | routing passes |
 | SLVT share | at most 35% | 12.1% | 2.0% of its own cells, 11.9% of the row |
-| skew across the block | at most 100 ps | tree 24.9 ps (sign-off) | 68.8 ps at SS over every register and SRAM clock pin (flat) |
+| skew across the block | at most 100 ps | tree 24.9 ps (sign-off) | 68.8 ps at SS, 53.6 ps at FF, over every register and SRAM clock pin (flat) |
 | static IR drop | 1% per level | 0.44%, 23.3 mW with 2 mW per SRAM (sign-off, estimate: typical-only SRAM model) | 0.69% with the partitions' 187.8 mW (sign-off, estimate) |
 | DRC, LVS | clean | pass (sign-off) | pass (sign-off; DRC on 240 of the die's 1,200 windows, as the command samples) |
 | cells | about 205,000 placed; 24,000 and 12,500 (estimates) | 14,423 synthesized, 25,499 placed | 3,562 synthesized, 5,283 placed of its own; the row places 209,275 (102% of 205,000) |
@@ -82,11 +82,13 @@ Open (listed in `signoff/pending`; the design is **not signed off**):
   with the checks that stand in: the same run's routing and LVS, and the
   partition's own parasitics and port buffers.
 - The second floorplan's budgets (mesh links 55%, inject inputs 48%) are
-  met by the partition alone, but at the row the credit and inject inputs
-  read about 20 ps short of them: such an input counts from the top's
-  registers, and the derates over the shared trunk earn no credit. The row
-  is signed off at the base budgets; `make report-revision-budgets` gives
-  the figures for the revision.
+  met by the partition alone, but not at the row, where such an input
+  counts from the top's registers and the derates over the shared trunk
+  earn no credit. Flat timing at SS with those budgets
+  (`make report-revision-budgets`) reads setup -25.4 ps on the credits,
+  -27.8 ps on the link flits and valids, -22.8 ps on inject data and
+  -18.2 ps on inject valids, with hold at +84 ps or more at SS. The row is
+  signed off at the base budgets; these misses belong to the ECO revision.
 - The ECO revision has not been started.
 
 ## Building and testing
