@@ -282,8 +282,9 @@ Configuration and status chains
 -------------------------------
 
 The chains are registered at every stage. A partition uses the configuration
-word held in its own stage, and outputs it with the column plus one. The
-status outputs are the registered sum of the status inputs and the
+word held in its own stage, and outputs it with the column plus one. A stage
+in reset holds a word whose valid bit is 0, and no field of such a word is
+used, so its other fields have no specified value. The status outputs are the registered sum of the status inputs and the
 partition's own counters (valid entries 0 to 1,024, NOROOM and CLASH counts
 modulo 2^16).
 

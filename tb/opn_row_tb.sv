@@ -30,6 +30,7 @@ module opn_row_tb;
   logic reg_clk;
   logic rst_n;
   logic reg_rst_n;
+  logic test_mode;
 
   longint cyc;            // clk edges since time zero
   int     since_rst;      // clk edges since rst_n was released
@@ -54,14 +55,16 @@ module opn_row_tb;
   end
 
   // 5 ns register clock, started off a clk multiple so the phase keeps drifting
+  real reg_half_ns = 2.5;  // one step of the core reset run brings it to the rate of clk
+
   initial begin
     reg_clk = 0;
     #1.713;
     forever begin
       reg_clk = 1;
-      #2.5;
+      #(reg_half_ns);
       reg_clk = 0;
-      #2.5;
+      #(reg_half_ns);
     end
   end
 
@@ -157,7 +160,7 @@ module opn_row_tb;
     .reg_rst_n        (reg_rst_n),
     .row_id           (row_id),
     .scan_en          (1'b0),
-    .test_mode        (1'b0),
+    .test_mode        (test_mode),
     .scan_in          (9'd0),
     .scan_out         (scan_out),
     .inj_data         (inj_data),
@@ -235,6 +238,7 @@ module opn_row_tb;
 
   flit_t  inj_queue[32][$];
   int     inj_idle_pct[32];
+  int     inj_taken[32];      // tokens each inject port accepted since the last release
   flit_t  link_queue[2][8][$];
   int     link_credits[2][8];     // bench as sender: credits held
   int     link_idle_pct[2][8];
@@ -367,11 +371,13 @@ module opn_row_tb;
       if (!rst_n) begin
         inj_valid_d[i] <= 1'b0;
         ready_seen[i / 4] = -1;
+        inj_taken[i] = 0;
       end else begin
         if (inj_ready[i] && ready_seen[i / 4] < 0)
           ready_seen[i / 4] = since_rst;
         if (inj_valid[i] && inj_ready[i]) begin
           accept_cycle[inj_data[i*64+32 +: 32]] = cyc;
+          inj_taken[i]++;
           if (inj_queue[i].size() > 0)
             void'(inj_queue[i].pop_front());
           if (i == measure_match_port && cyc >= measure_from && cyc < measure_to)
@@ -2385,6 +2391,7 @@ module opn_row_tb;
   // before the register front end has seen the reset through its synchronizer)
   int reset_delays[12] = '{1, 12, 24, 30, 34, 37, 40, 24, 28, 31, 34, 37};
   int reset_lengths[12] = '{20, 20, 20, 20, 20, 20, 20, 5, 5, 5, 5, 5};
+  logic [9:0] counter_reads[3] = '{A_NOROOM, A_CLASH, A_ENTRIES};
 
   task automatic run_core_reset();
     logic [31:0] data;
@@ -2464,6 +2471,10 @@ module opn_row_tb;
         send_modelled(i, new_token(i, 0, 8'hBA, 10'(k), 0, 0, ROW, 3'(i / 4), 2'(i % 4)));
     cycles(60);
     check(ej_valid == '1, $sformatf("eject valid %08h with %0d words held on every port", ej_valid, EJECT_ENTRIES));
+
+    // This reset is taken in test mode (scan_en low), where the raw reset also clears the synchronized resets
+    // directly. Release still takes the two synchronizer stages, so every timing check after it stays as it is.
+    test_mode = 1;
     #0.4;
     rst_n = 0;
     generate_on = 0;
@@ -2511,6 +2522,37 @@ module opn_row_tb;
           $sformatf("first link flit %0d cycles after the core reset", first_link_flit));
     check_credits_home("after core reset");
     reg_read_check(A_ID, "ID");
+    test_mode = 0;
+
+    // counters read at the release, with reg_clk about as fast as clk
+    // The read is raised during the reset and executed a few cycles after the release, while a reset value left in
+    // the status chain would still be on its way west. It is served on the reset state of the core, so it reads 0.
+    reg_half_ns = (period_ns + 0.05) / 2.0;
+    foreach (counter_reads[k]) begin
+      longint released;
+      @(posedge clk);
+      #0.3;
+      rst_n = 0;
+      flush_core_side();
+      cycles(4);
+      fork
+        begin
+          reg_access(0, counter_reads[k], '0, data, done);
+          check(done && data == 0, $sformatf("register %03h read %08h right after a core reset", counter_reads[k],
+                                             data));
+        end
+        begin
+          cycles(8);
+          #0.17;
+          rst_n = 1;
+          released = cyc;
+        end
+      join
+      $display("register %03h read at the core release: acknowledged %0d cycles after it", counter_reads[k],
+               ack_rise_cycle - released);
+    end
+    reg_half_ns = 2.5;
+    wait_ready();
   endtask
 
   // FAN-OUT
@@ -2576,7 +2618,21 @@ module opn_row_tb;
     longint raised;
     longint first_word;
     start_row();
+
+    // tokens for the own matching unit during the store clear after reset
+    // One inject port of every partition offers more than DEPTH bypass tokens from the release on. The unit returns
+    // no credit before its clear ends, so only the inject FIFO fills, and every token leaves in order afterwards.
+    for (int p = 0; p < 8; p++)
+      for (int k = 0; k < 2 * DEPTH + 2; k++)
+        send_modelled(p * 4 + 2, new_token(p * 4 + 2, 0, 8'hD0, 10'(k), k % 2, 0, ROW, 3'(p), 2'(k % 4)));
+    while (since_rst < RELEASE_SEEN + 250)
+      cycles(1);
+    for (int p = 0; p < 8; p++)
+      check(inj_taken[p * 4 + 2] == DEPTH,
+            $sformatf("inject port %0d took %0d tokens for its own unit during the store clear, expected %0d",
+                      p * 4 + 2, inj_taken[p * 4 + 2], DEPTH));
     wait_ready();
+    drain(400, "tokens offered during the power-on clear");
     clear_traffic_plan();
     c = 2;
     src = c * 4 + 3;
@@ -2747,7 +2803,10 @@ module opn_row_tb;
     held_request(0, 0);
     reg_write(A_ID, 32'h0000_0010);
     reg_read_check(A_ID, "ID");
+    // in test mode, whose release still takes the two synchronizer stages
+    test_mode = 1;
     held_request(4, 1);
+    test_mode = 0;
 
     // ALLOC raised in the first cycle after a reset with reg_req low, which also clears ID.aborted
     @(posedge reg_clk);
@@ -2849,6 +2908,7 @@ module opn_row_tb;
     // both resets fall before the first clock edge, so the synchronizers see an edge from any start state
     rst_n = 1;
     reg_rst_n = 1;
+    test_mode = 0;
     #0.02;
     rst_n = 0;
     reg_rst_n = 0;
