@@ -103,3 +103,22 @@ inputs                     setup         hold
 The base revision meets its own budgets with the same layout. The hold
 figures are at SS; the hold buffers that these inputs carry are sized for
 FF, where flat hold is +7.9 ps.
+
+Mutants
+-------
+
+The sign-off runs left two survivors at the partition's level that the
+testbench now answers, and two at the row's that cannot be answered:
+
+* Partition, the inverted start-credit condition of the matching unit's
+  input queue, and an inverted reset bit of the status chain's noroom
+  register. Commit c720d6c adds the checks that kill them (a function run
+  of ``signoff --only design,bench,coverage,mutants`` then reads 30 of 30,
+  20 of 20 in control).
+* Row, the register front end's reset synchronizer with the test-mode OR
+  input stuck at 0. The synchronized reset differs only while the
+  synchronizer's output is 1 and ``reg_rst_n`` is 0, a state that the
+  asynchronous clear of that same synchronizer never allows.
+* Row, the reset value of partition 0's outgoing column. It travels east only
+  in configuration words whose valid bit is 0, and no field of such a word is
+  used, so no port of the row changes.

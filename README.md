@@ -45,7 +45,7 @@ row with every partition's parasitics.
 | cells | about 205,000 placed; 24,000 and 12,500 (estimates) | 14,423 synthesized, 25,499 placed | 3,562 synthesized, 5,283 placed of its own; the row places 209,275 (102% of 205,000) |
 | link rate, match rate | 100% | 100, 100 (testbench) | 100, 100 (testbench; the match rate is the lower of rotating PEs and one PE) |
 | pair latency | at most 5 cycles from leaving the router | 3 cycles (RTL assertion and testbench) | inject pin to eject valid 6 cycles |
-| mutants, coverage | 85%/70% caught, 90% lines and branches | 29/30, 19/20; 99.1% lines, 99.3% branches | 29/30, 19/20; 100% lines and branches |
+| mutants, coverage | 85%/70% caught, 90% lines and branches | 29/30, 19/20 in the sign-off run; 30/30, 20/20 with the checks of commit c720d6c (function run); 99.1% lines, 99.3% branches | 29/30, 19/20; the two survivors are equivalent at the row's ports (runs/2026-12-20-release.rst); 100% lines and branches |
 | ECO revision | second floorplan, at most 3% of cells | not started | not started |
 
 ## Closed and open
