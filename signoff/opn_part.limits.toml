@@ -29,3 +29,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# OUTLINE
+# 133.92 x 99.36 um: the partition at 52% utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 13310

@@ -78,3 +78,9 @@ min = 100
 [[goal]]
 figure = "bench_match_rate_pct"
 min = 100
+
+# OUTLINE
+# 1,194.48 x 99.36 um: the 12:1 strip of eight partitions at 52% utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 118700
