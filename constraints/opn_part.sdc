@@ -86,8 +86,8 @@ port_budget output $pe_percent {inj_*}
 
 # EJECT
 # The eject readies enable every entry's clock gate, whose clock pin sits early in the tree. In the row they come
-# from row pins and lose about 45 ps more to the derates over the shared trunk (see HOLD AT THE ROW), so the block
-# times them at 45% of the period, 47 ps more than the specification's 40%.
+# from row pins and lose about 45 ps more to the derates over the shared trunk (see SETUP AND HOLD AT THE ROW), so
+# the block times them at 45% of the period, 47 ps more than the specification's 40%.
 port_budget input $pe_percent {ej_*}
 port_budget output $pe_percent {ej_*}
 if {$sdc_mode eq "func"} {
@@ -102,20 +102,42 @@ port_budget output $link_percent {cfg_out_* stat_out_*}
 port_budget input $link_percent {scan_* test_mode}
 port_budget output $link_percent {scan_* test_mode_out}
 
-# HOLD AT THE ROW
+# SETUP AND HOLD AT THE ROW
+# An input from a row pin counts from the mean arrival of the top's registers, whose clock path shares the row's
+# trunk with the partition's but gets no credit for it, so at the row the 5% derates act on about 580 ps of
+# insertion at SS instead of the partition's 260 ps. Flat timing of the row read each such input class about 48 ps
+# worse than the partition alone, so the block times the north and south link inputs and the inject inputs 50 ps
+# later than their budgets.
+if {$sdc_mode eq "func"} {
+  set row_setup_allowance 50
+  set link_row_inputs [get_ports -filter "direction == input" {nlink_* slink_*}]
+  set inject_row_inputs [get_ports -filter "direction == input" {inj_*}]
+  set_input_delay {*}$clk_reference -max [expr {$link_percent * $clk_period / 100.0 + $row_setup_allowance}] $link_row_inputs
+  set_input_delay {*}$clk_reference -max [expr {$inject_percent * $clk_period / 100.0 + $row_setup_allowance}] $inject_row_inputs
+}
+
 # Inputs driven from the row's pins or a neighbour partition take a negative -min, so that the block's hold repair
-# pads them for the row. Alone, the partition sees the 5% early and late derates over its own insertion; in the row
-# an input from a row pin counts from the mean arrival of the top's registers, whose clock path shares the trunk with
-# the partition's but gets no credit for it, so the derates cost about 0.10 x 500 ps more at SS. The row's own pins
-# take 70 ps on the flits, valids and inject inputs, whose setup budgets leave room, and 60 ps on the credits, which
-# qualify grants late in the cycle. The eject readies and the inputs from a neighbour partition keep 50 ps, the
-# former because they enable clock gates early in the tree, the latter since the timer credits the common part of
-# two partitions' clock paths.
+# pads them for the row, where the same derates cost hold too. Each row interface has its own margin, set from the
+# row's timing at FF on the partition's views so that about 7 ps remain there. More margin costs setup, since the
+# hold buffers take 1.8 times their delay at SS. The eject readies and the inputs from a neighbour partition keep
+# 50 ps, the former because they enable clock gates early in the tree, the latter since the timer credits the
+# common part of two partitions' clock paths.
 set row_driven [get_ports -filter "direction == input" \
   {inj_* ej_ready* nlink_* slink_* wlink_* elink_* cfg_in_* stat_in_* scan_east_in* scan_west_in*}]
 set_input_delay {*}$clk_reference -min -50 $row_driven
-set_input_delay {*}$clk_reference -min -60 [get_ports {nlink_out_credit slink_out_credit}]
-set_input_delay {*}$clk_reference -min -70 [get_ports {inj_data* inj_valid* nlink_in_flit* nlink_in_valid slink_in_flit* slink_in_valid}]
+set row_hold_margins {
+  nlink_out_credit 46
+  slink_out_credit 54
+  nlink_in_flit* 52
+  slink_in_flit* 48
+  nlink_in_valid 44
+  slink_in_valid 51
+  inj_data* 43
+  inj_valid* 41
+}
+foreach {pattern margin} $row_hold_margins {
+  set_input_delay {*}$clk_reference -min -$margin [get_ports $pattern]
+}
 
 # RESET
 if {$sdc_mode eq "func"} {
