@@ -133,6 +133,27 @@ define view_corner
 	  || { tail -20 $(LAYOUT_BUILD)/$(1)/logs/views_$(2).log; exit 1; }
 endef
 
+# view_sdc: level, mode, SDC, extra LEFs, extra Liberty
+define view_sdc
+	@mkdir -p $(LAYOUT_BUILD)/$(1)/views
+	DESIGN_NAME=$(1) FLOW_DIR=$(FLOW_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_MODE=$(2) \
+	RESULTS_DIR=$(LAYOUT_BUILD)/$(1) REPORTS_DIR=$(LAYOUT_BUILD)/$(1)/reports VIEWS_DIR=$(LAYOUT_BUILD)/$(1)/views \
+	NUM_CORES=$(LAYOUT_THREADS) VT_LIST="$(LAYOUT_VT)" LAYOUT_CORNERS=ss \
+	START_DB=$(LAYOUT_BUILD)/$(1)/final/$(1).odb NETLIST= SDC_FILE="$(3)" \
+	EXTRA_LEFS="$(4)" EXTRA_LIBS="$(5)" \
+	DONT_USE_CELLS="$(LAYOUT_DONT_USE)" CONSTRAINT_GATE=$(CONSTRAINT_GATE) LAYOUT_HOOKS="$(PNR_HOOKS)" \
+	$(PNR) $(PNR_FLAGS) $(FLOW_DIR)/common/sdc_view.tcl > $(LAYOUT_BUILD)/$(1)/logs/sdc_$(2).log 2>&1 \
+	  || { tail -20 $(LAYOUT_BUILD)/$(1)/logs/sdc_$(2).log; exit 1; }
+endef
+
+SDC_MODES = func shift
+
+$(PART_VIEWS)/opn_part_%.sdc: $(PART_DIR)/final/opn_part.def $(PART_SDC) $(FLOW_DIR)/common/sdc_view.tcl
+	$(call view_sdc,opn_part,$*,$(PART_SDC),$(SRAM_LEF),$(SRAM_LIB))
+
+$(ROW_VIEWS)/opn_row_%.sdc: $(ROW_DIR)/final/opn_row.def $(ROW_SDC) $(FLOW_DIR)/common/sdc_view.tcl
+	$(call view_sdc,opn_row,$*,$(ROW_SDC),$(ROW_BLOCKS),$(ROW_BLOCK_LIBS))
+
 $(PART_VIEWS)/opn_part_%.lib: $(PART_DIR)/final/opn_part.def $(FLOW_DIR)/common/views.tcl
 	$(call view_corner,opn_part,$*,$(PART_SDC),$(SRAM_LEF),$(SRAM_LIB))
 
@@ -176,7 +197,7 @@ opn_part_place: $(PART_DIR)/3_place.odb
 opn_part_cts: $(PART_DIR)/4_cts.odb
 opn_part_route: $(PART_DIR)/final/opn_part.def
 opn_part_gds: $(PART_DIR)/final/opn_part.gds
-opn_part_views: $(PART_VIEW_FILES)
+opn_part_views: $(PART_VIEW_FILES) $(foreach mode,$(SDC_MODES),$(PART_VIEWS)/opn_part_$(mode).sdc)
 opn_part_image: $(PART_DIR)/3_place.png $(PART_DIR)/final/opn_part.png
 opn_part_check: $(PART_DIR)/3_place.odb
 	CHECK_DB=$< BLOCK_SETUP=$(FLOW_DIR)/opn_part/setup.tcl LIMITS=signoff/opn_part.limits.toml FLOW_DIR=$(FLOW_DIR) \
@@ -190,7 +211,7 @@ opn_row_place: $(ROW_DIR)/3_place.odb
 opn_row_cts: $(ROW_DIR)/4_cts.odb
 opn_row_route: $(ROW_DIR)/final/opn_row.def
 opn_row_gds: $(ROW_DIR)/final/opn_row.gds
-opn_row_views: $(ROW_VIEW_FILES)
+opn_row_views: $(ROW_VIEW_FILES) $(foreach mode,$(SDC_MODES),$(ROW_VIEWS)/opn_row_$(mode).sdc)
 opn_row_image: $(ROW_DIR)/3_place.png $(ROW_DIR)/final/opn_row.png
 opn_row_check: $(ROW_DIR)/3_place.odb
 	CHECK_DB=$< BLOCK_SETUP=$(FLOW_DIR)/opn_row/setup.tcl LIMITS=signoff/opn_row.limits.toml FLOW_DIR=$(FLOW_DIR) \
