@@ -21,13 +21,26 @@ CHECK_ROW_DEF ?= build/opn_row/final/opn_row.def
 CHECK_PART_LEF ?= build/opn_part/views/opn_part.lef
 CHECK_PART_SPEF ?= build/opn_part/final/opn_part.spef
 CHECK_ROW_SPEF ?= build/opn_row/final/opn_row.spef
+CHECK_ROW_SDC ?= constraints/opn_row.sdc
+CHECK_ECO_BASE_DEF ?= $(CHECK_ROW_DEF)
+CHECK_ECO_DEF ?= build/opn_row_eco/final/opn_row.def
+PIN_ORDER_DIR ?= doc/pins
 
 CHECK_XSIM_NETLISTS ?= build/opn_part/synth/opn_part.v build/opn_row/synth/opn_row.v
 
 .PHONY: own-checks check-scan check-scan-part check-scan-row check-scan-part-verilator check-xsim check-xsim-rtl check-xsim-netlist \
-  check-vt check-outline check-flat
+  check-vt check-outline check-flat check-revision pin-orders own-checks-eco
 
 own-checks: check-scan check-xsim check-vt check-outline check-flat
+
+# The same checks on the ECO revision's row, with its own constraints, and
+# the revision's targets against the base.
+ECO_CHECK_SETTINGS = CHECKS_DIR=$(CHECKS_DIR)/eco CHECK_ROW_NETLIST=build/opn_row_eco/final/opn_row.v \
+  CHECK_ROW_DEF=build/opn_row_eco/final/opn_row.def CHECK_ROW_SPEF=build/opn_row_eco/final/opn_row.spef \
+  CHECK_ROW_SDC=eco/opn_row.sdc CHECK_XSIM_NETLISTS="build/opn_part/synth/opn_part.v build/opn_row_eco/final/opn_row.v"
+
+own-checks-eco: check-revision
+	$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) check-scan-row check-xsim-netlist check-vt check-outline check-flat
 
 # SCAN SHIFT
 # Four-state runs of both levels, and a two-state run of the partition in
@@ -71,6 +84,23 @@ check-vt:
 check-outline:
 	$(CHECK_PYTHON) scripts/outline.py --part $(CHECK_PART_DEF) --row $(CHECK_ROW_DEF) --part-lef $(CHECK_PART_LEF)
 
+# ECO REVISION
+# The revision's DEF against the base it was made from: AXI4-Stream pins
+# on the north edge within 60 um of the west end, every other pin, the
+# outline and the partitions as they were, and at most 3% of the top's own
+# cells changed. Give CHECK_ECO_BASE_DEF when the revision ran on a
+# snapshot of the base.
+check-revision:
+	$(CHECK_PYTHON) scripts/check_revision.py --base $(CHECK_ECO_BASE_DEF) --revision $(CHECK_ECO_DEF)
+
+# PIN ORDERS
+# Written for hand-off, one file a level and revision. The partition's
+# pins are the same in both revisions.
+pin-orders:
+	$(CHECK_PYTHON) scripts/pin_order.py --def $(CHECK_PART_DEF) --out $(PIN_ORDER_DIR)/opn_part.csv
+	$(CHECK_PYTHON) scripts/pin_order.py --def $(CHECK_ROW_DEF) --out $(PIN_ORDER_DIR)/opn_row_base.csv
+	$(CHECK_PYTHON) scripts/pin_order.py --def $(CHECK_ECO_DEF) --out $(PIN_ORDER_DIR)/opn_row_eco.csv
+
 # FLAT TIMING
 # One sta session for each mode and corner, one after the other.
 FLAT_RUNS = func_ss func_ff shift_ss shift_ff
@@ -83,7 +113,7 @@ check-flat-%:
 	FLAT_REPORT=$(CHECKS_DIR)/flat/$*.rpt FLOW_HOME=$(FLOW_HOME) \
 	PART_NETLIST=$(CHECK_PART_NETLIST) PART_SPEF=$(CHECK_PART_SPEF) \
 	ROW_NETLIST=$(CHECK_ROW_NETLIST) ROW_SPEF=$(CHECK_ROW_SPEF) \
-	ROW_SDC=constraints/opn_row.sdc SRAM_LIB=$(CHECK_PLATFORM)/lib/NLDM/fakeram_256x64.lib FLAT_EXTRA_TCL=$(FLAT_EXTRA_TCL) \
+	ROW_SDC=$(CHECK_ROW_SDC) SRAM_LIB=$(CHECK_PLATFORM)/lib/NLDM/fakeram_256x64.lib FLAT_EXTRA_TCL=$(FLAT_EXTRA_TCL) \
 	FLAT_PORT_GROUPS="$(FLAT_PORT_GROUPS)" SDC_REVISION=$(SDC_REVISION) \
 	  $(CHECK_STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
 	  > $(CHECKS_DIR)/flat/$*.log 2>&1; status=$$?; grep "^PASS\|^FAIL\|^INFO\|^Error" $(CHECKS_DIR)/flat/$*.log; exit $$status
@@ -108,8 +138,9 @@ report-revision-budgets:
 # a scan flop whose scan input is tied to scan_en, an RTL copy whose
 # stream output valid has no reset, a partition DEF with every cell made
 # SLVT, a row DEF with the east partition moved 5 um east, flat timing
-# without the row's parasitics, and a row whose clock net to partitions 6
-# and 7 carries 200 fF more than its wire.
+# without the row's parasitics, a row whose clock net to partitions 6
+# and 7 carries 200 fF more than its wire, and a revision DEF with one
+# AXI4-Stream pin moved to x = 80 um.
 BAD_DIR = $(CHECKS_DIR)/bad
 
 define expect_failure
@@ -135,3 +166,6 @@ own-checks-bad:
 	$(call expect_failure,$(CHECK_PYTHON) scripts/outline.py --row $(BAD_DIR)/opn_row_channel.def --part-lef $(CHECK_PART_LEF),outline)
 	$(call expect_failure,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-flat-func_ss CHECKS_DIR=$(BAD_DIR) CHECK_ROW_SPEF=$(BAD_DIR)/none.spef,flat)
 	$(call expect_failure,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-flat-func_ss CHECKS_DIR=$(BAD_DIR)/skew FLAT_EXTRA_TCL=tests/cases/flat_skew_load.tcl,skew)
+	perl -0777 -pe 's/(- s_axis_tdata\[0\] \+ NET .*?\+ (?:FIXED|PLACED) \( )-?\d+/$${1}80000/s' $(CHECK_ECO_DEF) \
+	  > $(BAD_DIR)/opn_row_eco_axis.def
+	$(call expect_failure,$(CHECK_PYTHON) scripts/check_revision.py --base $(CHECK_ECO_BASE_DEF) --revision $(BAD_DIR)/opn_row_eco_axis.def,revision)
