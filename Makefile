@@ -3,6 +3,7 @@
 include tools/tools.mk
 include flow/synth.mk
 include flow/layout.mk
+include eco/eco.mk
 include model/model.mk
 include scripts/checks.mk
 
@@ -10,9 +11,9 @@ SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff
 CHECK_GROUPS ?= lock,design,bench,coverage,mutants
 
-.PHONY: all check check-function check-part-place check-early signoff signoff-part signoff-row
+.PHONY: all check check-function check-part-place check-early signoff signoff-part signoff-row signoff-row-eco signoff-row-drc
 
-all: layout
+all: layout eco-row
 
 # CONTINUOUS INTEGRATION
 # Function of both levels, the partition flow through global placement
@@ -31,9 +32,10 @@ check-early: opn_part_place synth-row
 	$(SIGNOFF) run signoff/opn_row.toml --early $(ROW_SYNTH)/opn_row.v --out $(SIGNOFF_OUT)/opn_row.early
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, then the whole sign-off run of
-# the partition and of the row, one at a time.
-signoff: signoff-part signoff-row own-checks own-checks-bad report-revision-budgets
+# Every level of both revisions from a clean checkout to GDS, then the whole
+# sign-off run of each configuration, one at a time, and the own checks.
+signoff: signoff-part signoff-row signoff-row-eco signoff-row-drc own-checks own-checks-eco own-checks-bad \
+  report-revision-budgets equiv-row-eco pin-orders
 
 # Each run adds its figures to runs/signoff.csv. The levels run one after
 # the other; with make -k the row and the own checks still run after a
@@ -45,3 +47,13 @@ signoff-part: layout
 
 signoff-row: layout
 	$(SIGNOFF) run signoff/opn_row.toml --out $(SIGNOFF_OUT)/opn_row $(SIGNOFF_RECORD)
+
+signoff-row-eco: layout eco-row
+	$(SIGNOFF) run signoff/opn_row_eco.toml --out $(SIGNOFF_OUT)/opn_row_eco $(SIGNOFF_RECORD)
+
+# The row's DRC samples windows of the die, so two more draws are run.
+ROW_DRC_SEEDS ?= 2 3
+signoff-row-drc: layout
+	for seed in $(ROW_DRC_SEEDS); do \
+	  $(SIGNOFF) run signoff/opn_row.toml --only drc --seed $$seed --out $(SIGNOFF_OUT)/opn_row.drc_$$seed || exit 1; \
+	done
