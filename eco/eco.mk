@@ -75,3 +75,16 @@ eco-row-views: $(ECO_VIEW_FILES) $(ECO_VIEWS)/opn_row_func.sdc $(ECO_VIEWS)/opn_
 
 equiv-row-eco: $(ECO_DIR)/final/opn_row.v $(EQUIV_ROW_DEPS)
 	$(call prove_row_equal,opn_row,$(ROW_RTL),$<,$(ROW_SYNTH)/stages,$(ECO_DIR)/equiv,$(ROW_SCAN_OUTPUTS))
+
+# PICTURES
+# The whole revision, and its west end with the moved pins.
+$(ECO_DIR)/final/opn_row.png: $(ECO_DIR)/final/opn_row.def
+	LEFS="$(PICTURE_LEFS) $(ECO_PART_VIEWS)/opn_part.lef" IMAGE_WIDTH=1200 DEF=$< IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit $(FLOW_DIR)/common/image.tcl > $(ECO_DIR)/logs/image.log 2>&1
+
+$(ECO_DIR)/final/opn_row_west.png: $(ECO_DIR)/final/opn_row.def
+	LEFS="$(PICTURE_LEFS) $(ECO_PART_VIEWS)/opn_part.lef" IMAGE_WIDTH=800 IMAGE_AREA="0 0 100 99.36" DEF=$< IMAGE=$@ \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(FLOW_DIR)/common/image.tcl > $(ECO_DIR)/logs/image_west.log 2>&1
+
+.PHONY: eco-row-image
+eco-row-image: $(ECO_DIR)/final/opn_row.png $(ECO_DIR)/final/opn_row_west.png

@@ -5,4 +5,9 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE)
+# IMAGE_AREA (x0 y0 x1 y1 in um) draws part of the die.
+set area_option {}
+if {[info exists ::env(IMAGE_AREA)] && $::env(IMAGE_AREA) ne ""} {
+  set area_option [list -area $::env(IMAGE_AREA)]
+}
+save_image -width $::env(IMAGE_WIDTH) {*}$area_option $::env(IMAGE)
