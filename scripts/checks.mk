@@ -29,7 +29,7 @@ PIN_ORDER_DIR ?= doc/pins
 CHECK_XSIM_NETLISTS ?= build/opn_part/synth/opn_part.v build/opn_row/synth/opn_row.v
 
 .PHONY: own-checks check-scan check-scan-part check-scan-row check-scan-part-verilator check-xsim check-xsim-rtl check-xsim-netlist \
-  check-vt check-outline check-flat check-revision pin-orders own-checks-eco
+  check-vt check-outline check-flat check-revision check-revision-budgets pin-orders own-checks-eco
 
 own-checks: check-scan check-xsim check-vt check-outline check-flat
 
@@ -39,7 +39,7 @@ ECO_CHECK_SETTINGS = CHECKS_DIR=$(CHECKS_DIR)/eco CHECK_ROW_NETLIST=build/opn_ro
   CHECK_ROW_DEF=build/opn_row_eco/final/opn_row.def CHECK_ROW_SPEF=build/opn_row_eco/final/opn_row.spef \
   CHECK_ROW_SDC=eco/opn_row.sdc CHECK_XSIM_NETLISTS="build/opn_part/synth/opn_part.v build/opn_row_eco/final/opn_row.v"
 
-own-checks-eco: check-revision
+own-checks-eco: check-revision check-revision-budgets
 	$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) check-scan-row check-xsim-netlist check-vt check-outline check-flat
 
 # SCAN SHIFT
@@ -93,6 +93,17 @@ check-outline:
 check-revision:
 	$(CHECK_PYTHON) scripts/check_revision.py --base $(CHECK_ECO_BASE_DEF) --revision $(CHECK_ECO_DEF)
 
+# REVISION BUDGETS IN THE SDC
+# The revision's functional SDC, as written from its routed database, must
+# give the mesh links 55% and the inject inputs 48%. The sign-off command
+# holds the revision to the locked base budgets, whose entries bind first.
+REVISION_SDC ?= build/opn_row_eco/views/opn_row_func.sdc
+REVISION_BUDGETS = --budget input:nlink_in_*,slink_in_*,nlink_out_credit*,slink_out_credit*:55 \
+  --budget output:nlink_*,slink_*:55 --budget input:inj_data*,inj_valid*:48
+
+check-revision-budgets:
+	$(CHECK_PYTHON) scripts/check_port_budgets.py --sdc $(REVISION_SDC) $(REVISION_BUDGETS)
+
 # PIN ORDERS
 # Written for hand-off, one file a level and revision. The partition's
 # pins are the same in both revisions.
@@ -139,8 +150,9 @@ report-revision-budgets:
 # stream output valid has no reset, a partition DEF with every cell made
 # SLVT, a row DEF with the east partition moved 5 um east, flat timing
 # without the row's parasitics, a row whose clock net to partitions 6
-# and 7 carries 200 fF more than its wire, and a revision DEF with one
-# AXI4-Stream pin moved to x = 80 um.
+# and 7 carries 200 fF more than its wire, a revision DEF with one
+# AXI4-Stream pin moved to x = 80 um, and a revision SDC with the link
+# inputs at 50%.
 BAD_DIR = $(CHECKS_DIR)/bad
 
 define expect_failure
@@ -169,3 +181,5 @@ own-checks-bad:
 	perl -0777 -pe 's/(- s_axis_tdata\[0\] \+ NET .*?\+ (?:FIXED|PLACED) \( )-?\d+/$${1}80000/s' $(CHECK_ECO_DEF) \
 	  > $(BAD_DIR)/opn_row_eco_axis.def
 	$(call expect_failure,$(CHECK_PYTHON) scripts/check_revision.py --base $(CHECK_ECO_BASE_DEF) --revision $(BAD_DIR)/opn_row_eco_axis.def,revision)
+	sed 's/^set_input_delay 515.3500 /set_input_delay 468.5000 /' $(REVISION_SDC) > $(BAD_DIR)/opn_row_eco_50.sdc
+	$(call expect_failure,$(CHECK_PYTHON) scripts/check_port_budgets.py --sdc $(BAD_DIR)/opn_row_eco_50.sdc $(REVISION_BUDGETS),budgets)

@@ -93,6 +93,9 @@ from = ["row_id"]
 reason = "row_id is a strap that is constant while the chip runs"
 
 # REVISION BUDGETS
+# The included base limits name the same ports and bind first, so the sdc
+# check holds the revision to 45% and 40%; make check-revision-budgets
+# holds its written SDC to 55% and 48%.
 [[timing.port]]
 name = ["nlink_*", "slink_*"]
 modes = ["func"]
