@@ -18,7 +18,7 @@ all: layout eco-row
 # CONTINUOUS INTEGRATION
 # Function of both levels, the partition flow through global placement
 # with its floorplan check and equivalence, and the early constraint check
-# of every level.
+# of every level and of the revision.
 check: check-function check-part-place equiv-part-scan check-early
 
 check-function:
@@ -30,6 +30,7 @@ check-part-place: opn_part_place opn_part_check
 check-early: opn_part_place synth-row
 	$(SIGNOFF) run signoff/opn_part.toml --early $(PART_DIR)/3_place.def --out $(SIGNOFF_OUT)/opn_part.early
 	$(SIGNOFF) run signoff/opn_row.toml --early $(ROW_SYNTH)/opn_row.v --out $(SIGNOFF_OUT)/opn_row.early
+	$(SIGNOFF) run signoff/opn_row_eco.toml --early $(ROW_SYNTH)/opn_row.v --out $(SIGNOFF_OUT)/opn_row_eco.early
 
 # SIGN-OFF
 # Every level of both revisions from a clean checkout to GDS, then the whole
