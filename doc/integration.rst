@@ -54,16 +54,18 @@ Edges and pin order
      - none
      -
 
+The pin order of each level and revision, with the edge, order, layer and
+position of every pin, is written from the final databases by ``make
+pin-orders`` into ``doc/pins/opn_part.csv``, ``doc/pins/opn_row_base.csv``
+and ``doc/pins/opn_row_eco.csv``.
+
 Bits of a bus run in ascending order from west to east. The south link pins
 of a partition stand at the same x as its north link pins, ``slink_out_*``
 under ``nlink_in_*`` and ``slink_in_*`` under ``nlink_out_*``, so the links
 between rows run straight across the PE row.
 
-The link wires across a PE row get the share of the period outside the row,
-45% in the base revision and 55% in the revision. The credit inputs
-(``nlink_out_credit``, ``slink_out_credit``) leave 55% outside in both. The PE
-ports leave 40% outside (inject inputs 48% in the revision), the AXI4-Stream
-ports 40%, and the register port 35% of 5 ns.
+The link wires across a PE row get the share of the period outside the row
+that the port budgets below give.
 
 Clocks and resets
 =================
@@ -151,10 +153,15 @@ is finite. The specification gives that storage and the rule.
 Power
 =====
 
-Supply pins are on M7, with straps on M6 and M7 over the whole strip. The
-row's static IR drop stays within 1% of the supply from its M7 pins, and the
-chip grid must deliver the supply to those pins within the other 1%. The 32
-SRAMs draw 2 mW each.
+Supply pins (``VDD``, ``VSS``) are 221 shapes each on M7. Straps on M6
+(2.7 um pitch) and M7 (5.4 um) run over the whole strip, and M5 straps
+(5.4 um) serve the top's own rows. Each partition's grid ends on M5 and is
+joined by the row's M6 straps. Of the
+2% static drop allowed per rail, the row takes 1% and the chip grid the
+other 1% up to the row's M7 pins. The row's sign-off run read 0.69% (4.8 mV)
+at 186.5 mW, and the partition's own run 0.42% (3.0 mV) at 23.2 mW, with
+2 mW for each SRAM, whose model has no power figures. Both revisions share
+the grid.
 
 Revision
 ========
@@ -163,9 +170,75 @@ The revision for the chip's second floorplan changes only the following:
 
 * Mesh link input and output budgets rise from 45% to 55% of the period.
 * PE inject input budgets rise from 40% to 48%.
-* The AXI4-Stream ports move from the west edge to the north edge, within the
-  first 40 um from the west end (on M3 and M5).
+* The AXI4-Stream ports move from the west edge to the north edge of the
+  west region, from 0.5 to 39.6 um from the west end, on M3 and M5 in turn,
+  in bus order from west to east. The first partition pin on the north edge
+  (``inj_data[0]``) stands at 41.8 um.
 
 The outline, the partition pins, the power pins, the clock pin and the
 register port, reset, strap and scan pins stay where they are. Function and
-registers are unchanged.
+registers are unchanged, the clock tree and the partitions are the base's,
+and the revision changes 2.2% of the top's own cells (114 of 5,203, almost
+all of them resized on the AXI4-Stream paths). The partition is the same in
+both revisions.
+
+Port budgets
+============
+
+Input and output delays count from the mean clock arrival at the registers,
+as a share of the period of the port's clock.
+
+==================================================  ==========  ==========
+ports                                               base        revision
+==================================================  ==========  ==========
+``nlink_*``, ``slink_*`` (flits, valids, credits)   45%         55%
+``inj_data*``, ``inj_valid*``                       40%         48%
+``inj_ready``, ``ej_*``                             40%         40%
+``s_axis_*``, ``m_axis_*``                          40%         40%
+register port (``reg_clk``)                         35%         35%
+``row_id``, scan, test mode                         40%         40%
+scan shift, every port                              40% of 10 ns  40% of 10 ns
+==================================================  ==========  ==========
+
+Clock at the row's pin
+======================
+
+The row's tree starts at ``clk`` on the west edge and reaches every register
+and SRAM clock pin of the row, partitions included, through one balanced
+trunk. Flat timing of the routed base with every partition's parasitics
+gives the insertion delay from the pin (commit fdbc673, functional mode):
+
+=======  =======================  ==========  =========
+corner   insertion delay          mean        skew
+=======  =======================  ==========  =========
+SS       550.7 to 601.0 ps        572.7 ps    50.3 ps
+FF       374.1 to 417.5 ps        392.9 ps    43.4 ps
+=======  =======================  ==========  =========
+
+The chip's tree must deliver ``clk`` to the row's pin that much earlier than
+to its own registers that talk to the row. The revision keeps the base's
+tree. ``reg_clk`` reaches 72 registers in the west region within 2 ps.
+
+Views
+=====
+
+``make layout`` (and ``make eco-row`` for the revision) writes each level's
+hand-off views into its ``views`` folder: GDS, abstract LEF, netlist, and for
+each corner (SS, TT, FF) the Liberty timing model and the SPEF, as well as
+the SDC of the functional and the shift mode. Each corner's Liberty and SPEF
+come from a session of their own with that corner alone, because with
+several corners loaded the fast view takes the slow corner's clock to output
+and hides hold misses at the next level. The timing models are written from
+the constraints without their driving cells, which the model would otherwise
+count into every arc. The partition's views are the same in both revisions.
+
+Sign-off status
+===============
+
+The partition passes its whole sign-off run. The row, in both revisions, is
+open on two items that the sign-off command cannot judge at a row whose pins
+lie on its partitions' pins: 7,360 nets with no wire to extract
+(parasitics) and 7,409 ports with no top-level buffer (port buffers). The
+routing and LVS checks of the same runs find those nets closed, and each
+such port has its buffer inside the partition, whose own run passes both
+items. The row is therefore not signed off by the command.

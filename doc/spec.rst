@@ -868,7 +868,12 @@ The strip holds, from west to east:
 * West region, 40.176 um: the AXI4-Stream logic in its north-west corner, the
   register port, the allocator, the reset synchronizers, the configuration
   chain head and the status chain tail. The plan gave the top 12,500 cells of
-  its own, 44% of a 40 x 92 um region. Synthesis gives 3,503.
+  its own, 44% of a 40 x 92 um region. The top's function is complete at
+  3,562 synthesized and 5,203 placed cells of its own (taps and fill left
+  out; the placed count adds the clock tree, port buffers and repair
+  buffers), 42% of the plan's figure. The plan assumed more logic for the
+  bridge, allocator and register port than the RTL needs, and nothing is
+  added to reach its size.
 * Partitions 0 to 7 from west to east, spanning the full height, with
   10.368 um channels. Their north and south pins are the row's pins, with no
   top-level wire.
@@ -1112,12 +1117,21 @@ routed base decide. Its netlist is proved equivalent to the frozen
 RTL and signed off again.
 
 The base is built for this. Link and inject inputs land in registers next to
-their pins, outputs leave from registers, and the credit paths already meet
-55%. The moved AXI4-Stream pins go on the top's own north edge (40 um): their
-294 pins need 15% of the 1,944 tracks there on M3 and M5, and the logic behind
-them already sits in the north-west corner. We expect the script to resize
-cells on the pin paths of the partition, which changes all eight copies, and
-to reroute the AXI4-Stream nets in the top.
+their pins, after the route logic of the header for the link flits, outputs
+leave from registers, and the credit paths already meet 55%. The moved
+AXI4-Stream pins go on the top's own north edge (40 um): their 294 pins need
+15% of the 1,944 tracks there on M3 and M5, and the logic behind them already
+sits in the north-west corner.
+
+At the row, an input from a row pin counts from the top's registers, and
+the derates over the shared trunk cost it about 48 ps more than the
+partition alone sees. The partition therefore times its north and south link
+inputs and its inject inputs 50 ps later than their budgets, with a hold
+margin for each row interface, so that the base layout already meets the
+revision's budgets at the row and the partition needs no ECO. The revision
+then changes only the top: it moved the pins, resized 113 cells and added
+one on the AXI4-Stream paths (2.2% of the top's 5,203 placed cells), and
+rerouted their nets.
 
 Sizes after synthesis
 =====================

@@ -8,8 +8,9 @@ the core, with the utilization that sign-off counts (cells, taps and macros).
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option,
 and the pictures ``opn_part.png`` and ``opn_row.png`` by ``make
-opn_part_image opn_row_image``. The files under ``excerpts/`` are lines cut
-from the sign-off command's output.
+opn_part_image opn_row_image`` and ``opn_row_eco_west.png`` (the revision's
+west end with the moved pins) by ``make eco-row-image``. The files under
+``excerpts/`` are lines cut from the sign-off command's output.
 
 .. list-table::
    :header-rows: 1
@@ -184,3 +185,53 @@ from the sign-off command's output.
      - n/a
      - n/a
      - 2026-12-20-release.rst
+   * - row inputs: setup allowance and hold margins from flat FF (trial)
+     - opn_part and opn_row
+     - routed, views
+     - +22.2 flat, +24.0 on views, revision budgets at SS
+     - 0
+     - +1.1 flat, -10.6 on views at FF
+     - 0
+     - 0 (router)
+     - n/a
+     - 2026-12-20-row-revision-budgets.rst
+   * - row inputs: hold margin per interface from the views at FF, three settings and one more delay-line cell
+     - opn_part and opn_row
+     - routed, views
+     - +5.7 to +23.2 on views, -0.3 with the extra cell
+     - 0
+     - -2.5 to +12.1 on views at FF
+     - 0
+     - 0 (router)
+     - n/a
+     - 2026-12-20-row-revision-budgets.rst
+   * - commit fdbc673, whole sign-off run
+     - opn_part
+     - routed, GDS, views, whole sign-off run: SIGNOFF PASS
+     - +14.5 (sign-off)
+     - 0
+     - +7.3 (sign-off, FF)
+     - 0
+     - 0 (sign-off)
+     - 3,837 um2, 50.7%
+     - 2026-12-20-row-revision-budgets.rst, excerpts/opn_part-signoff-4.txt
+   * - commit fdbc673, whole sign-off run
+     - opn_row
+     - routed, GDS, views, whole sign-off run: OPEN on parasitics and port buffers (tool rows)
+     - +6.0 (sign-off); flat +13.0 at SS, +14.6 on the revision's budgets
+     - 0
+     - +3.0 (sign-off, FF); flat +6.4 at FF
+     - 0
+     - 0 (sign-off, 240 of 1,200 windows)
+     - 5,203 cells of its own in 118,684 um2
+     - 2026-12-20-row-revision-budgets.rst, excerpts/opn_row-signoff-4.txt
+   * - ECO revision on the base of commit fdbc673, whole sign-off run
+     - opn_row
+     - ECO stage, routed, GDS, views, whole sign-off run: OPEN on parasitics and port buffers (tool rows)
+     - +5.2 (sign-off); +2.7 (flow)
+     - 0
+     - +3.3 (FF) (sign-off); +8.7 (flow)
+     - 0
+     - 0 (sign-off, 240 of 1,200 windows)
+     - 114 of 5,203 top cells changed (2.19%)
+     - 2026-12-20-eco-revision.rst, excerpts/opn_row_eco-signoff-1.txt
