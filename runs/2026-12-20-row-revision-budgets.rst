@@ -112,6 +112,18 @@ sign-off timing at the base budgets (``signoff run ... --only slack``) read
 (``inj_data[323]`` into partition 1). The partition's own sign-off passed
 with +14.5 ps of setup and +7.3 ps of hold.
 
+DRC draws
+---------
+
+The sign-off command runs the DRC deck on 240 of the row's 1,200 windows,
+drawn at random. Two more draws (``signoff run signoff/opn_row.toml --only
+drc --seed 2`` and ``--seed 3``, as ``make signoff-row-drc`` runs them) were
+clean too, with about 94,000 markers each in the 15 rules that stock blocks
+break and that the command does not judge. The windows themselves are not
+reported. Binned on a 10 um grid, the positions of those markers put the
+three draws on 652 of 1,200 grid squares together (54%), with about a third
+of each draw shared with each other draw. These shares are estimates.
+
 Open points
 -----------
 

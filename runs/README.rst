@@ -235,3 +235,13 @@ west end with the moved pins) by ``make eco-row-image``. The files under
      - 0 (sign-off, 240 of 1,200 windows)
      - 114 of 5,203 top cells changed (2.19%)
      - 2026-12-20-eco-revision.rst, excerpts/opn_row_eco-signoff-1.txt
+   * - DRC, seeds 2 and 3
+     - opn_row
+     - sign-off DRC only, 240 other windows each
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in both
+     - n/a
+     - 2026-12-20-row-revision-budgets.rst
