@@ -71,40 +71,22 @@ proc port_budget {clock_words clock_period direction percent patterns} {
 }
 
 # The base revision's budgets are the specification's: mesh links 45%, PE ports and AXI4-Stream 40%, register port
-# 35%. SDC_REVISION=eco gives the second floorplan's 55% on the mesh links and 48% on the inject inputs, which the
-# partitions already take. The row keeps the base budgets for the base revision because its inputs that go straight
-# onto partition pins count from the top's registers: the derates over the shared trunk, with no credit for it, leave
-# the credit and inject inputs about 20 ps short of the revision's budgets (run record of 2026-12-20, row clock tree).
-# Shift mode gives every port 40%.
-set revision base
-if {[info exists ::env(SDC_REVISION)] && $::env(SDC_REVISION) ne ""} {
-  set revision $::env(SDC_REVISION)
-}
-if {$revision ni {base eco}} {
-  error "opn_row.sdc: no revision $revision"
-}
-if {$sdc_mode eq "func" && $revision eq "eco"} {
-  set link_percent 55
-  set link_data_percent 55
-  set inject_percent 48
-  set pe_percent 40
-  set reg_percent 35
-} elseif {$sdc_mode eq "func"} {
+# 35%. The second floorplan's revision restates the mesh links and inject inputs in its own file. Shift mode gives
+# every port 40%.
+if {$sdc_mode eq "func"} {
   set link_percent 45
-  set link_data_percent 45
   set inject_percent 40
   set pe_percent 40
   set reg_percent 35
 } else {
   set link_percent 40
-  set link_data_percent 40
   set inject_percent 40
   set pe_percent 40
   set reg_percent 40
 }
 
 # NORTH AND SOUTH LINKS
-port_budget $clk_reference $clk_period input $link_data_percent {nlink_in_* slink_in_*}
+port_budget $clk_reference $clk_period input $link_percent {nlink_in_* slink_in_*}
 port_budget $clk_reference $clk_period input $link_percent {nlink_out_credit* slink_out_credit*}
 port_budget $clk_reference $clk_period output $link_percent {nlink_* slink_*}
 

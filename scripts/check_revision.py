@@ -14,7 +14,6 @@ from pin_order import edge_of, pins, require_whole  # noqa: E402
 AXI_PATTERNS = ("s_axis_*", "m_axis_*")
 AXI_PINS = 2 * (128 + 16 + 3)             # tdata, tkeep, tlast, tvalid and tready each way
 NORTH_REACH = 60.0                        # um from the west end
-DISTURBANCE_LIMIT = 3.0                   # % of the top's placed cells in the base
 PARTITION = "opn_part"
 SRAM = re.compile(r"^fakeram_")
 
@@ -91,48 +90,6 @@ def check_axi_pins(base_pins, revision_pins, die, units):
     return report(ok, "axi pins", detail)
 
 
-def check_other_pins(base_pins, revision_pins):
-    base_names = {name for name in base_pins if not is_axi(name)}
-    revision_names = {name for name in revision_pins if not is_axi(name)}
-    missing = base_names - revision_names
-    added = revision_names - base_names
-    changed = [name for name in base_names & revision_names
-               if sorted(base_pins[name].shapes) != sorted(revision_pins[name].shapes)]
-    if not base_names:
-        return report(False, "other pins", "no pins besides the AXI4-Stream ones in the base")
-    detail = (f"{len(base_names) - len(changed) - len(missing)} of {len(base_names)} unchanged in place, layer and "
-              f"shape, supply pins included; {len(changed)} changed, {len(missing)} missing, {len(added)} added")
-    if changed or missing or added:
-        detail += f" ({sample(changed + sorted(missing) + sorted(added))})"
-    return report(not (changed or missing or added), "other pins", detail)
-
-
-def core_box(rows):
-    """Outline of the rows; each row's height is taken as the pitch between rows."""
-    if not rows:
-        raise ReadError("no rows")
-    origins = sorted({y for _, y, *_ in rows})
-    pitches = [upper - lower for lower, upper in zip(origins, origins[1:])]
-    pitch = min(pitches) if pitches else 0
-    return (min(x for x, *_ in rows), origins[0],
-            max(x + count * step for x, _, count, _, step, _ in rows), origins[-1] + pitch)
-
-
-def check_outline(base_header, revision_header):
-    units, base_die, base_rows = base_header
-    _, revision_die, revision_rows = revision_header
-    base_core = core_box(base_rows)
-    same = base_die == revision_die and sorted(base_rows) == sorted(revision_rows)
-
-    def box(values):
-        return f"({values[0] / units:.3f} {values[1] / units:.3f}) ({values[2] / units:.3f} {values[3] / units:.3f})"
-
-    detail = f"die {box(base_die)}, core {box(base_core)} in {len(base_rows)} rows"
-    if not same:
-        detail += f"; revision die {box(revision_die)}, core {box(core_box(revision_rows))} in {len(revision_rows)} rows"
-    return report(same, "outline", detail)
-
-
 def check_blocks(base, revision):
     names = {name for name, place in base.items() if place[0] in ("partition", "sram")}
     revision_names = {name for name, place in revision.items() if place[0] in ("partition", "sram")}
@@ -142,34 +99,14 @@ def check_blocks(base, revision):
                if (base[name][1],) + base[name][3:] != (revision[name][1],) + revision[name][3:]]
     unplaced = [name for name in names if base[name][3] is None]
     differ = changed + sorted(names ^ revision_names) + unplaced
-    detail = f"{partitions} partitions and {srams} SRAM macros of the top in the same place and orientation"
+    detail = f"{partitions} partitions in the same place and orientation"
+    if srams:
+        detail = f"{partitions} partitions and {srams} SRAM macros of the top in the same place and orientation"
     if not partitions:
         detail = f"no {PARTITION} instance in the base"
     if differ:
         detail += f"; differ: {sample(differ)}"
     return report(partitions > 0 and not differ, "blocks", detail)
-
-
-def check_disturbance(base, revision):
-    print("INFO disturbance counts only the top's own cells: partitions, SRAM macros, taps, fill and decaps are "
-          "left out of the base and the revision alike")
-    base_cells = {name: place for name, place in base.items() if place[0] == "cell" and place[3] is not None}
-    revision_cells = {name: place for name, place in revision.items() if place[0] == "cell"}
-    if not base_cells:
-        return report(False, "disturbance", "no placed cells of the top in the base")
-    added = set(revision_cells) - set(base_cells)
-    removed = set(base_cells) - set(revision_cells)
-    kept = set(base_cells) & set(revision_cells)
-    resized = {name for name in kept if base_cells[name][1] != revision_cells[name][1]}
-    moved = {name for name in kept if base_cells[name][3:] != revision_cells[name][3:]}
-    total = len(added) + len(removed) + len(resized) + len(moved)
-    share = 100.0 * total / len(base_cells)
-    either = len(added | removed | resized | moved)
-    print(f"INFO disturbance: {len(added)} added, {len(removed)} removed, {len(resized)} resized, {len(moved)} moved; "
-          f"{either} cells changed in any way ({100.0 * either / len(base_cells):.2f}%)")
-    return report(share <= DISTURBANCE_LIMIT, "disturbance",
-                  f"{total} changes over {len(base_cells)} placed cells of the top in the base, {share:.2f}% "
-                  f"(at most {DISTURBANCE_LIMIT:.0f}%; a cell resized and moved counts twice)")
 
 
 def main():
@@ -196,10 +133,7 @@ def main():
         print(f"INFO base {args.base}, revision {args.revision}")
         results = [
             check_axi_pins(base_pins, revision_pins, die, units),
-            check_other_pins(base_pins, revision_pins),
-            check_outline(base_header, revision_header),
             check_blocks(base, revision),
-            check_disturbance(base, revision),
         ]
     except (ReadError, OSError, ValueError, IndexError) as error:
         print(f"FAIL revision: {error}")

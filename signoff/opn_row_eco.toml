@@ -1,4 +1,4 @@
-include = "signoff/opn_row.limits.toml"
+include = ["signoff/opn_row_eco.limits.toml", "signoff/opn_row.limits.toml"]
 design = "designs/opn_row.json"
 
 # The base revision's routed row, or a snapshot of it (-D eco_base=FOLDER).
@@ -91,22 +91,6 @@ reason = "the core's read data is held while its acknowledge level is high and i
 scheme = "static"
 from = ["row_id"]
 reason = "row_id is a strap that is constant while the chip runs"
-
-# REVISION BUDGETS
-# The included base limits name the same ports and bind first, so the sdc
-# check holds the revision to 45% and 40%; make check-revision-budgets
-# holds its written SDC to 55% and 48%.
-[[timing.port]]
-name = ["nlink_*", "slink_*"]
-modes = ["func"]
-input_pct = [0, 55]
-output_pct = [0, 55]
-
-[[timing.port]]
-name = "inj_*"
-modes = ["func"]
-input_pct = [0, 48]
-output_pct = [0, 40]
 
 # FROZEN BASE
 [frozen]
