@@ -78,18 +78,90 @@ foreach inst $partitions {
 set ::clock_tree_built 1
 read_sdc $row_sdc
 
-# REPORTS
+# PARASITICS
+# A driver whose net has no load has no wire and no entry in the SPEF:
+# the SRAM read bits 63 to 55, which hold no data, and adder outputs left
+# open. Such a driver gets a zero load, which is exact. Any other driver
+# without parasitics fails the run if a timed path passes through it.
 set report $::env(FLAT_REPORT)
 file mkdir [file dirname $report]
-report_clock_latency -digits 1 > [file rootname $report]_latency.rpt
-report_parasitic_annotation > [file rootname $report]_annotation.rpt
-set handle [open [file rootname $report]_annotation.rpt]
-foreach line [split [read $handle] \n] {
-  if {[string match "Found *" $line]} {
-    puts "INFO parasitics: $line"
+
+# Returns the summary lines and the drivers of the annotation report. A
+# partly annotated driver is followed by its loads, indented further.
+proc unannotated_drivers {file} {
+  report_parasitic_annotation -report_unannotated > $file
+  set handle [open $file]
+  set lines [split [read $handle] \n]
+  close $handle
+  set summary {}
+  set count 0
+  set drivers {}
+  foreach line $lines {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> number]} {
+      lappend summary $line
+      incr count $number
+    } elseif {[regexp {^ (\S.*)$} $line -> name]} {
+      lappend drivers $name
+    } elseif {![regexp {^(  +\S.*)?$} $line]} {
+      fail "parasitics: cannot read '$line' in $file"
+    }
+  }
+  if {[llength $summary] != 2 || [llength $drivers] != $count} {
+    fail "parasitics: cannot read $file"
+  }
+  return [list $summary $drivers]
+}
+
+set classes [dict create]
+set unloaded {}
+set missing {}
+foreach name [lindex [unannotated_drivers [file rootname $report]_unannotated.rpt] 1] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    fail "parasitics: no driver $name"
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net ne "" && $net ne "NULL" && [llength [sta::net_load_pins $net]] > 0} {
+    lappend missing $pin
+    continue
+  }
+  set cell [get_cells -quiet [string range $name 0 [expr {[string last / $name] - 1}]]]
+  if {$cell eq ""} {
+    dict incr classes "port"
+  } else {
+    dict incr classes "[get_property $cell ref_name]/[regsub {\[\d+\]$} [get_property $pin lib_pin_name] {}]"
+  }
+  lappend unloaded $name
+}
+foreach name $unloaded {
+  sta::set_pi_model $name 0 0 0
+}
+if {[llength $unloaded] > 0} {
+  puts "INFO parasitics: zero load on [llength $unloaded] drivers without a load:\
+    [join [lmap {class number} $classes {list $number $class}] {, }]"
+}
+foreach line [lindex [unannotated_drivers [file rootname $report]_annotation.rpt] 0] {
+  puts "INFO parasitics: $line"
+}
+if {[llength $missing] > 0} {
+  set names [lrange [lmap pin $missing {get_full_name $pin}] 0 4]
+  set paths [find_timing_paths -through $missing -path_delay min_max]
+  if {[llength $paths] > 0} {
+    set endpoint [get_full_name [get_property [lindex $paths 0] endpoint]]
+    report_checks -through $missing -path_delay min_max >> [file rootname $report]_annotation.rpt
+    fail "parasitics: [llength $missing] loaded drivers with no or partial parasitics lie on timed paths\
+      (to $endpoint): $names"
+  } else {
+    puts "INFO parasitics: [llength $missing] loaded drivers with no or partial parasitics lie on no timed path: $names"
   }
 }
-close $handle
+
+# REPORTS
+report_clock_latency -digits 1 > [file rootname $report]_latency.rpt
 report_checks -path_delay max -group_path_count 5 -format end > [file rootname $report]_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format end > [file rootname $report]_hold.rpt
 report_checks -path_delay max -format full_clock_expanded >> [file rootname $report]_setup.rpt

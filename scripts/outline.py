@@ -10,10 +10,10 @@ from def_data import PHYSICAL_ONLY, ReadError, components, header, macro_sizes  
 
 # LIMITS
 TARGET_UTILIZATION = 52.0
-# The outline is derived at the floorplan from the netlist's area at 52%.
-# Only repair, the clock tree and the scan inverters add cells after that,
-# so a partition more than 5 points away no longer matches its outline.
-UTILIZATION_TOLERANCE = 5.0
+# The floorplan sizes the outline for the routed cells with a growth factor
+# that has varied by about 5% between builds (1.5 points), and rounds it to
+# whole rows and width steps (0.3 points).
+UTILIZATION_TOLERANCE = 2.0
 MAX_CHANNEL = 12.0
 TARGET_ASPECT = 12.0
 # "About 12:1" is read as within 10%.
