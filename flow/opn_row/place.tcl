@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/opn_row/setup.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/common/spares.tcl
 source $::env(FLOW_DIR)/common/reports.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -21,6 +22,37 @@ foreach inst [$block getInsts] {
   }
 }
 set westmost [lindex [lsort -command {apply {{a b} {expr {[lindex [$a getOrigin] 0] - [lindex [$b getOrigin] 0]}}}} $partitions] 0]
+
+# SPARE CELLS
+# Three columns of four groups over the west region, which holds all of the
+# top's own logic but the east ties and the clock tree. The two groups
+# nearest the register port's pins take reg_clk, the rest clk.
+set dbu [$block getDbUnitsPerMicron]
+set west_edge [expr {double([[$westmost getBBox] xMin]) / $dbu - $partition_halo}]
+set die_height [expr {double([[$block getDieArea] dy]) / $dbu}]
+set port_heights {}
+foreach bterm [$block getBTerms] {
+  if {[string match reg_* [$bterm getName]] && [$bterm getName] ni {reg_clk reg_rst_n}} {
+    lappend port_heights [expr {double([lindex [$bterm getFirstPinLocation] 2]) / $dbu}]
+  }
+}
+set port_y [expr {[tcl::mathop::+ {*}$port_heights] / [llength $port_heights]}]
+
+set spare_points {}
+for {set row 0} {$row < 4} {incr row} {
+  for {set column 0} {$column < 3} {incr column} {
+    set x [expr {($column + 0.5) * $west_edge / 3}]
+    set y [expr {($row + 0.5) * $die_height / 4}]
+    lappend spare_points [list [expr {hypot($x, $y - $port_y)}] $x $y]
+  }
+}
+set spare_points [lsort -real -index 0 $spare_points]
+set clocked {}
+foreach point $spare_points {
+  lassign $point distance x y
+  lappend clocked [list $x $y [expr {[llength $clocked] < 2 ? "reg_clk" : "clk"}]]
+}
+insert_spare_groups $clocked
 
 set by_clock [dict create]
 foreach flop [scan_flops] {
@@ -52,6 +84,7 @@ repair_design -slew_margin $slew_margin {*}[tool_repair_design_options]
 repair_timing -setup
 detailed_placement
 check_placement -verbose
+report_spare_reach 25 0 $west_edge $reports_dir/spares.rpt
 
 # Scan and repair cells join the supply rules that the grid stage stored.
 global_connect

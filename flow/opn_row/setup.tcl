@@ -28,8 +28,9 @@ set clock_max_skew 25                     ;# ps, top registers among themselves
 # register tree: a strong one keeps the gates' clock edge sharp, whose slow
 # edge had stretched their enable setup time to 94 ps. The light cells
 # ahead of it set the delay, so that the top's registers sit inside the
-# partitions' spread at SS.
-set delay_line {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+# partitions' spread at SS. The partition's spare flops made its tree about
+# 11 ps later, which the seventh light cell follows.
+set delay_line {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 
 # TIMING REPAIR
 set setup_margin 15
