@@ -326,7 +326,7 @@ address  name        access          clock        purpose
 register    bits   field            reset            meaning
 ==========  =====  ===============  ===============  =================================================================
 ID          31:16  id               0x0C4E           constant
-ID          15:8   version          0x01             constant
+ID          15:8   version          see below        constant: 0x01, or 0x02 in the metal revision
 ID          7:5    (zero)           0
 ID          4      aborted          0                set when a request held through a register port reset is answered with all ones, write 1 to clear
 ID          3:1    row              ``row_id``       the strap
@@ -335,6 +335,7 @@ SPLIT       1:0    split            0                write refused unless the ro
 STATUS      0      split_refused    0                a SPLIT write was refused
 STATUS      1      free_error       0                a FREE named another row or an ID not live
 STATUS      2      axis_keep_error  0                an input lane had some but not all ``tkeep`` bits set
+STATUS      3      alloc_failed     0                metal revision only (reads 0 in the others): the core refused an ALLOC
 LIMIT       5:0    limit            32               an allocation fails when this many contexts are live
 CLASS_MASK  7:0    mask             0xFF             bit *c* permits class *c*
 QUOTA       15:0   quota            0xAAAA           bits [2c+1:2c] hold the quota of class *c* (reset 2 each)
@@ -552,12 +553,46 @@ Register port and allocator
 * A register access during a core reset and during a register port reset is
   described under Resets at the ports.
 
+Register map of each revision
+-----------------------------
+
+The register map above holds in all three revisions, with two differences
+in the metal revision.
+
+================  ==========  ===================  ============
+revision          ID.version  STATUS.alloc_failed  RTL
+================  ==========  ===================  ============
+base              0x01        reads 0              as released
+second floorplan  0x01        reads 0              as released
+metal             0x02        bit 3 of STATUS      patched copy
+================  ==========  ===================  ============
+
+In the metal revision STATUS.alloc_failed is set at the edge at which the
+core answers an ALLOC read with bit 31 set, and it stays set until a write
+to STATUS with ``reg_wdata[3]`` = 1 or a core reset. The sources are these.
+
+* An ALLOC that the allocator refuses sets it, whether the host sees the
+  answer or not.
+* A successful ALLOC, a write to STATUS with ``reg_wdata[3]`` = 0 and every
+  other access leave it as it is.
+* An ALLOC held through a register port reset before the front end has
+  passed it to the core is answered by the front end alone (0xFFFF_FFFF)
+  and does not set the bit. One that the front end had already passed to
+  the core completes there and sets the bit if it is refused, although the
+  host reads all ones. Which of the two happened is not known to the host,
+  as for any access held through that reset.
+* A register port reset does not clear it, because it lives in the ``clk``
+  domain. A core reset clears it, as every STATUS bit. An ALLOC whose
+  failure the front end had taken before a core reset still reads
+  0x8000_0000 at the host, while the bit reads 0 after the reset.
+
 Status flags
 ------------
 
 * A write of 1 to a STATUS bit in the cycle in which a new keep error sets it
-  leaves the bit set, so no error is lost. The other two flags come from
-  register accesses and cannot meet a clear.
+  leaves the bit set, so no error is lost. The other flags, alloc_failed of
+  the metal revision included, come from register accesses, one at a time,
+  and cannot meet a clear.
 * ID.aborted is set and cleared by register accesses only, one at a time, so
   a set and a clear never meet.
 

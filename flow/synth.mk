@@ -30,8 +30,12 @@ $(PART_SYNTH)/opn_part.v: $(PART_RTL) constraints/opn_part.sdc $(SYNTH_DEPS)
 	$(call synthesize,opn_part,$(PART_RTL),,constraints/opn_part.sdc,$(PART_SYNTH))
 
 # The partition is a black box here until layout gives its timing view.
-$(ROW_SYNTH)/opn_row.v: $(ROW_RTL) constraints/opn_row.sdc $(SYNTH_DEPS)
-	$(call synthesize,opn_row,$(ROW_RTL),opn_part,constraints/opn_row.sdc,$(ROW_SYNTH))
+# synthesize_row: sources, output folder
+ROW_SYNTH_SDC := constraints/opn_row.sdc
+synthesize_row = $(call synthesize,opn_row,$(1),opn_part,$(ROW_SYNTH_SDC),$(2))
+
+$(ROW_SYNTH)/opn_row.v: $(ROW_RTL) $(ROW_SYNTH_SDC) $(SYNTH_DEPS)
+	$(call synthesize_row,$(ROW_RTL),$(ROW_SYNTH))
 
 # EQUIVALENCE
 equiv-part: $(PART_SYNTH)/opn_part.v $(EQUIV_DEPS)
