@@ -4,57 +4,80 @@ include tools/tools.mk
 include flow/synth.mk
 include flow/layout.mk
 include eco/eco.mk
+include eco/metal.mk
 include model/model.mk
 include scripts/checks.mk
+include scripts/drc_draws.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_OUT ?= build/signoff
 CHECK_GROUPS ?= lock,design,bench,coverage,mutants
+CHECK_CORES ?= 4
 
-.PHONY: all check check-function check-part-place check-early signoff signoff-part signoff-row signoff-row-eco signoff-row-drc
+.PHONY: all check check-function check-part-place check-early signoff signoff-part signoff-row signoff-row-eco signoff-row-metal \
+  check-function-part check-function-row check-function-metal check-early-part check-early-row check-early-eco check-early-metal
 
-all: layout eco-row
+all: layout eco-row metal-row
 
 # CONTINUOUS INTEGRATION
-# Function of both levels, the partition flow through global placement
-# with its floorplan check and equivalence, and the early constraint check
-# of every level and of the revision.
+# Function of both levels and of the metal revision's patched copy, the
+# partition flow through global placement with its floorplan check and
+# equivalence, and the early constraint check of every level and revision.
+# The parts are independent, so CI runs them side by side (make -j) with
+# each sign-off run held to CHECK_CORES cores.
 check: check-function check-part-place equiv-part-scan check-early
 
-check-function:
-	$(SIGNOFF) run signoff/opn_part.toml --only $(CHECK_GROUPS) --out $(SIGNOFF_OUT)/opn_part.function
-	$(SIGNOFF) run signoff/opn_row.toml --only $(CHECK_GROUPS) --out $(SIGNOFF_OUT)/opn_row.function
+check-function: check-function-part check-function-row check-function-metal
+
+check-function-part:
+	$(SIGNOFF) run signoff/opn_part.toml -j $(CHECK_CORES) --only $(CHECK_GROUPS) --out $(SIGNOFF_OUT)/opn_part.function
+
+check-function-row:
+	$(SIGNOFF) run signoff/opn_row.toml -j $(CHECK_CORES) --only $(CHECK_GROUPS) --out $(SIGNOFF_OUT)/opn_row.function
+
+check-function-metal: metal-sources
+	$(SIGNOFF) run signoff/opn_row_metal.toml -j $(CHECK_CORES) --only $(CHECK_GROUPS) --out $(SIGNOFF_OUT)/opn_row_metal.function
 
 check-part-place: opn_part_place opn_part_check
 
-check-early: opn_part_place synth-row
-	$(SIGNOFF) run signoff/opn_part.toml --early $(PART_DIR)/3_place.def --out $(SIGNOFF_OUT)/opn_part.early
-	$(SIGNOFF) run signoff/opn_row.toml --early $(ROW_SYNTH)/opn_row.v --out $(SIGNOFF_OUT)/opn_row.early
-	$(SIGNOFF) run signoff/opn_row_eco.toml --early $(ROW_SYNTH)/opn_row.v --out $(SIGNOFF_OUT)/opn_row_eco.early
+check-early: check-early-part check-early-row check-early-eco check-early-metal
+
+check-early-part: opn_part_place
+	$(SIGNOFF) run signoff/opn_part.toml -j $(CHECK_CORES) --early $(PART_DIR)/3_place.def --out $(SIGNOFF_OUT)/opn_part.early
+
+check-early-row: synth-row
+	$(SIGNOFF) run signoff/opn_row.toml -j $(CHECK_CORES) --early $(ROW_SYNTH)/opn_row.v --out $(SIGNOFF_OUT)/opn_row.early
+
+check-early-eco: synth-row
+	$(SIGNOFF) run signoff/opn_row_eco.toml -j $(CHECK_CORES) --early $(ROW_SYNTH)/opn_row.v --out $(SIGNOFF_OUT)/opn_row_eco.early
+
+check-early-metal: synth-row-metal
+	$(SIGNOFF) run signoff/opn_row_metal.toml -j $(CHECK_CORES) --early $(METAL_SYNTH)/opn_row.v --out $(SIGNOFF_OUT)/opn_row_metal.early
 
 # SIGN-OFF
-# Every level of both revisions from a clean checkout to GDS, then the whole
-# sign-off run of each configuration, one at a time, and the own checks.
-signoff: signoff-part signoff-row signoff-row-eco signoff-row-drc own-checks own-checks-eco own-checks-bad \
-  report-revision-budgets equiv-row-eco pin-orders
+# Every level and revision from a clean checkout to GDS, the whole sign-off
+# run of each configuration, and the own checks. Run it as make -j 3
+# signoff: the layouts, own checks and proofs then go on beside the sign-off
+# runs, which take one lock, so that only one of them holds its memory at a
+# time. Each run adds its figures to runs/signoff.csv; with make -k the
+# rest still runs after a level that fails.
+signoff: signoff-part signoff-row signoff-row-eco signoff-row-metal own-checks own-checks-eco own-checks-metal \
+  own-checks-bad report-revision-budgets equiv-row-eco equiv-row-metal equiv-row-metal-bad pin-orders
 
-# Each run adds its figures to runs/signoff.csv. The levels run one after
-# the other; with make -k the row and the own checks still run after a
-# level that fails.
 SIGNOFF_RECORD ?= --record
+SIGNOFF_CORES ?= 8
+SIGNOFF_LOCK = $(SIGNOFF_OUT)/.lock
+signoff_run = @mkdir -p $(SIGNOFF_OUT) && flock $(SIGNOFF_LOCK) $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) \
+  --out $(SIGNOFF_OUT)/$(1) $(SIGNOFF_RECORD)
 
-signoff-part: layout
-	$(SIGNOFF) run signoff/opn_part.toml --out $(SIGNOFF_OUT)/opn_part $(SIGNOFF_RECORD)
+signoff-part: opn_part_gds opn_part_views
+	$(call signoff_run,opn_part)
 
 signoff-row: layout
-	$(SIGNOFF) run signoff/opn_row.toml --out $(SIGNOFF_OUT)/opn_row $(SIGNOFF_RECORD)
+	$(call signoff_run,opn_row)
 
 signoff-row-eco: layout eco-row
-	$(SIGNOFF) run signoff/opn_row_eco.toml --out $(SIGNOFF_OUT)/opn_row_eco $(SIGNOFF_RECORD)
+	$(call signoff_run,opn_row_eco)
 
-# The row's DRC samples windows of the die, so two more draws are run.
-ROW_DRC_SEEDS ?= 2 3
-signoff-row-drc: layout
-	for seed in $(ROW_DRC_SEEDS); do \
-	  $(SIGNOFF) run signoff/opn_row.toml --only drc --seed $$seed --out $(SIGNOFF_OUT)/opn_row.drc_$$seed || exit 1; \
-	done
+signoff-row-metal: layout metal-row synth-row-metal
+	$(call signoff_run,opn_row_metal)

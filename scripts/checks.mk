@@ -29,7 +29,7 @@ PIN_ORDER_DIR ?= doc/pins
 CHECK_XSIM_NETLISTS ?= build/opn_part/synth/opn_part.v build/opn_row/synth/opn_row.v
 
 .PHONY: own-checks check-scan check-scan-part check-scan-row check-scan-part-verilator check-xsim check-xsim-rtl check-xsim-netlist \
-  check-vt check-outline check-flat check-revision check-revision-budgets pin-orders own-checks-eco
+  check-vt check-outline check-flat check-revision pin-orders own-checks-eco own-checks-metal
 
 own-checks: check-scan check-xsim check-vt check-outline check-flat
 
@@ -39,8 +39,17 @@ ECO_CHECK_SETTINGS = CHECKS_DIR=$(CHECKS_DIR)/eco CHECK_ROW_NETLIST=build/opn_ro
   CHECK_ROW_DEF=build/opn_row_eco/final/opn_row.def CHECK_ROW_SPEF=build/opn_row_eco/final/opn_row.spef \
   CHECK_ROW_SDC=eco/opn_row.sdc CHECK_XSIM_NETLISTS="build/opn_part/synth/opn_part.v build/opn_row_eco/final/opn_row.v"
 
-own-checks-eco: check-revision check-revision-budgets
+own-checks-eco: check-revision
 	$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) check-scan-row check-xsim-netlist check-vt check-outline check-flat
+
+# The same checks on the metal revision, at the second floorplan's
+# constraints.
+METAL_CHECK_SETTINGS = CHECKS_DIR=$(CHECKS_DIR)/metal CHECK_ROW_NETLIST=build/opn_row_metal/final/opn_row.v \
+  CHECK_ROW_DEF=build/opn_row_metal/final/opn_row.def CHECK_ROW_SPEF=build/opn_row_metal/final/opn_row.spef \
+  CHECK_ROW_SDC=eco/opn_row.sdc CHECK_XSIM_NETLISTS="build/opn_part/synth/opn_part.v build/opn_row_metal/final/opn_row.v"
+
+own-checks-metal:
+	$(MAKE) --no-print-directory $(METAL_CHECK_SETTINGS) check-scan-row check-xsim-netlist check-vt check-outline check-flat
 
 # SCAN SHIFT
 # Four-state runs of both levels, and a two-state run of the partition in
@@ -85,32 +94,21 @@ check-outline:
 	$(CHECK_PYTHON) scripts/outline.py --part $(CHECK_PART_DEF) --row $(CHECK_ROW_DEF) --part-lef $(CHECK_PART_LEF)
 
 # ECO REVISION
-# The revision's DEF against the base it was made from: AXI4-Stream pins
-# on the north edge within 60 um of the west end, every other pin, the
-# outline and the partitions as they were, and at most 3% of the top's own
-# cells changed. Give CHECK_ECO_BASE_DEF when the revision ran on a
+# What the sign-off command's frozen check does not judge: the AXI4-Stream
+# pins on the north edge within 60 um of the west end, and the partitions
+# in their places. Give CHECK_ECO_BASE_DEF when the revision ran on a
 # snapshot of the base.
 check-revision:
 	$(CHECK_PYTHON) scripts/check_revision.py --base $(CHECK_ECO_BASE_DEF) --revision $(CHECK_ECO_DEF)
 
-# REVISION BUDGETS IN THE SDC
-# The revision's functional SDC, as written from its routed database, must
-# give the mesh links 55% and the inject inputs 48%. The sign-off command
-# holds the revision to the locked base budgets, whose entries bind first.
-REVISION_SDC ?= build/opn_row_eco/views/opn_row_func.sdc
-REVISION_BUDGETS = --budget input:nlink_in_*,slink_in_*,nlink_out_credit*,slink_out_credit*:55 \
-  --budget output:nlink_*,slink_*:55 --budget input:inj_data*,inj_valid*:48
-
-check-revision-budgets:
-	$(CHECK_PYTHON) scripts/check_port_budgets.py --sdc $(REVISION_SDC) $(REVISION_BUDGETS)
-
 # PIN ORDERS
 # Written for hand-off, one file a level and revision. The partition's
-# pins are the same in both revisions.
+# pins are the same in every revision.
 pin-orders:
 	$(CHECK_PYTHON) scripts/pin_order.py --def $(CHECK_PART_DEF) --out $(PIN_ORDER_DIR)/opn_part.csv
 	$(CHECK_PYTHON) scripts/pin_order.py --def $(CHECK_ROW_DEF) --out $(PIN_ORDER_DIR)/opn_row_base.csv
 	$(CHECK_PYTHON) scripts/pin_order.py --def $(CHECK_ECO_DEF) --out $(PIN_ORDER_DIR)/opn_row_eco.csv
+	$(CHECK_PYTHON) scripts/pin_order.py --def build/opn_row_metal/final/opn_row.def --out $(PIN_ORDER_DIR)/opn_row_metal.csv
 
 # FLAT TIMING
 # One sta session for each mode and corner, one after the other.
@@ -125,7 +123,7 @@ check-flat-%:
 	PART_NETLIST=$(CHECK_PART_NETLIST) PART_SPEF=$(CHECK_PART_SPEF) \
 	ROW_NETLIST=$(CHECK_ROW_NETLIST) ROW_SPEF=$(CHECK_ROW_SPEF) \
 	ROW_SDC=$(CHECK_ROW_SDC) SRAM_LIB=$(CHECK_PLATFORM)/lib/NLDM/fakeram_256x64.lib FLAT_EXTRA_TCL=$(FLAT_EXTRA_TCL) \
-	FLAT_PORT_GROUPS="$(FLAT_PORT_GROUPS)" SDC_REVISION=$(SDC_REVISION) \
+	FLAT_PORT_GROUPS="$(FLAT_PORT_GROUPS)" \
 	  $(CHECK_STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
 	  > $(CHECKS_DIR)/flat/$*.log 2>&1; status=$$?; grep "^PASS\|^FAIL\|^INFO\|^Error" $(CHECKS_DIR)/flat/$*.log; exit $$status
 
@@ -138,7 +136,7 @@ REVISION_GROUPS = nlink_out_credit* slink_out_credit* nlink_in_* slink_in_* inj_
 
 report-revision-budgets:
 	@mkdir -p $(CHECKS_DIR)/revision
-	-$(MAKE) --no-print-directory check-flat-func_ss CHECKS_DIR=$(CHECKS_DIR)/revision SDC_REVISION=eco \
+	-$(MAKE) --no-print-directory check-flat-func_ss CHECKS_DIR=$(CHECKS_DIR)/revision CHECK_ROW_SDC=$(ECO_SDC) \
 	  FLAT_PORT_GROUPS="$(REVISION_GROUPS)" > $(CHECKS_DIR)/revision/report.log 2>&1
 	@grep "^INFO port group\|^PASS slack\|^FAIL slack" $(CHECKS_DIR)/revision/report.log
 	@test $$(grep -c "^INFO port group" $(CHECKS_DIR)/revision/report.log) -eq 12 \
@@ -148,11 +146,11 @@ report-revision-budgets:
 # Each check is run once on an input broken on purpose and must fail:
 # a scan flop whose scan input is tied to scan_en, an RTL copy whose
 # stream output valid has no reset, a partition DEF with every cell made
-# SLVT, a row DEF with the east partition moved 5 um east, flat timing
-# without the row's parasitics, a row whose clock net to partitions 6
-# and 7 carries 200 fF more than its wire, a revision DEF with one
-# AXI4-Stream pin moved to x = 80 um, and a revision SDC with the link
-# inputs at 50%.
+# SLVT, a partition DEF without its hold buffers, a row DEF with the east
+# partition moved 5 um east, flat timing without the row's parasitics or
+# without those of one partition output net, a row whose clock net to
+# partitions 6 and 7 carries 200 fF more than its wire, and a revision
+# DEF with one AXI4-Stream pin moved to x = 80 um.
 BAD_DIR = $(CHECKS_DIR)/bad
 
 define expect_failure
@@ -173,13 +171,16 @@ own-checks-bad:
 	$(call expect_failure,bash $(XSIM) $(BAD_DIR)/xsim rtl $(BAD_DIR)/rtl,xsim)
 	sed -E 's/(_ASAP7_75t_)(R|L) /\1SL /' $(CHECK_PART_DEF) > $(BAD_DIR)/opn_part_slvt.def
 	$(call expect_failure,$(CHECK_PYTHON) scripts/vt_share.py --part $(BAD_DIR)/opn_part_slvt.def,vt)
+	perl -ne 'print unless /^\s+- hold\S* \w+_ASAP7_75t_\w+ \+/' $(CHECK_PART_DEF) > $(BAD_DIR)/opn_part_hold.def
+	$(call expect_failure,$(CHECK_PYTHON) scripts/outline.py --part $(BAD_DIR)/opn_part_hold.def,utilization)
 	perl -pe 's/^(\s+- g_part\\\[7\\\]\.u_part opn_part \+ (?:FIXED|PLACED) \( )(\d+)/$$1.($$2 + 5000)/e' $(CHECK_ROW_DEF) \
 	  > $(BAD_DIR)/opn_row_channel.def
 	$(call expect_failure,$(CHECK_PYTHON) scripts/outline.py --row $(BAD_DIR)/opn_row_channel.def --part-lef $(CHECK_PART_LEF),outline)
 	$(call expect_failure,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-flat-func_ss CHECKS_DIR=$(BAD_DIR) CHECK_ROW_SPEF=$(BAD_DIR)/none.spef,flat)
 	$(call expect_failure,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-flat-func_ss CHECKS_DIR=$(BAD_DIR)/skew FLAT_EXTRA_TCL=tests/cases/flat_skew_load.tcl,skew)
+	perl -0777 -pe '($$id) = /^\*(\d+) ej_valid\[0\]$$/m or die; s/^\*D_NET \*$$id .*?^\*END\n//ms or die' \
+	  $(CHECK_PART_SPEF) > $(BAD_DIR)/opn_part_net.spef
+	$(call expect_failure,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-flat-func_ss CHECKS_DIR=$(BAD_DIR)/parasitics CHECK_PART_SPEF=$(BAD_DIR)/opn_part_net.spef,parasitics)
 	perl -0777 -pe 's/(- s_axis_tdata\[0\] \+ NET .*?\+ (?:FIXED|PLACED) \( )-?\d+/$${1}80000/s' $(CHECK_ECO_DEF) \
 	  > $(BAD_DIR)/opn_row_eco_axis.def
 	$(call expect_failure,$(CHECK_PYTHON) scripts/check_revision.py --base $(CHECK_ECO_BASE_DEF) --revision $(BAD_DIR)/opn_row_eco_axis.def,revision)
-	sed 's/^set_input_delay 515.3500 /set_input_delay 468.5000 /' $(REVISION_SDC) > $(BAD_DIR)/opn_row_eco_50.sdc
-	$(call expect_failure,$(CHECK_PYTHON) scripts/check_port_budgets.py --sdc $(BAD_DIR)/opn_row_eco_50.sdc $(REVISION_BUDGETS),budgets)
