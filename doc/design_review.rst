@@ -110,3 +110,45 @@ frozen RTL and were fixed there.
      - medium
      - A context may be freed only with none of its tokens waiting or in flight. Register ``CLEAR`` (0x00C) repeats the 256-cycle store clear in every partition, for use with the mesh idle.
      - testbench run ``clear``: the clash, a free, ``CLEAR``, and the same ID used again; a token that arrives during the clear waits and pairs afterwards
+
+Release 1.1
+-----------
+
+The plan for spare cells and a metal-only change of the register port was
+reviewed by reading it against the statement of work, the plan and the
+sign-off command's help, with nothing run. Five faults held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R15
+     - Spare flops with every input tied sit on no chain and no clock. The scan stitch and the scan shift check then fail, and a change that joins one to a clock leaf alters the frozen tree.
+     - high
+     - Spare flops are ordinary scan flops on their region's clock (``clk``, or ``reg_clk`` near the register port), stitched with the other flops of that clock before the tree is built. A metal change rewires only their D and Q.
+     - ``make own-checks`` and ``own-checks-metal``: scan shift through every chain of both levels with the spares in; the metal revision's ``frozen`` check keeps ``clock_tree``
+   * - R16
+     - An ALLOC held through a register port reset is answered with all ones by the front end while the allocator may have served it, so a bit defined by the returned word cannot be seen in the core's domain, and no crossing can be added in metal.
+     - medium
+     - ``alloc_failed`` is set when the allocator refuses an ALLOC that the core executes. An answer of the front end alone does not set it, and a register port reset does not clear it.
+     - testbench runs ``errors`` and ``reg_reset`` of the metal revision: refused, successful and aborted ALLOCs, writes of 1 and of 0, each reset alone
+   * - R17
+     - A limits file of the project listed ahead of the locked one binds first and could loosen a locked budget unseen, and a file not named ``*.limits.toml`` would merge after the locked one and bind nothing.
+     - medium
+     - The revision's budgets are locked limits (``signoff/opn_row_eco.limits.toml``), listed first by both revisions' configurations, which state no port budget of their own.
+     - the sdc check of ``signoff/opn_row_eco.toml`` fails on a copy of the revision's SDC with the link inputs at 50% and passes on the SDC itself
+   * - R18
+     - The project's revision check repeats the command's frozen items (outline, pins, pin order) and its disturbance goal, and reports a second cell count.
+     - medium
+     - ``scripts/check_revision.py`` keeps only the moved AXI4-Stream pins' places and the partitions' places; the documents quote the command's figures.
+     - ``make own-checks-bad``: a revision DEF with one AXI4-Stream pin moved to x = 80 um fails
+   * - R19
+     - The patched RTL and testbench of the metal revision run only in ``make signoff``, so a broken patch lands unseen.
+     - medium
+     - CI runs lock, design, bench, coverage and mutants on the patched copy, and its early check.
+     - ``make check`` (CI), targets ``check-function-metal`` and ``check-early-metal``

@@ -56,8 +56,9 @@ Edges and pin order
 
 The pin order of each level and revision, with the edge, order, layer and
 position of every pin, is written from the final databases by ``make
-pin-orders`` into ``doc/pins/opn_part.csv``, ``doc/pins/opn_row_base.csv``
-and ``doc/pins/opn_row_eco.csv``.
+pin-orders`` into ``doc/pins/opn_part.csv``, ``doc/pins/opn_row_base.csv``,
+``doc/pins/opn_row_eco.csv`` and ``doc/pins/opn_row_metal.csv``. The metal
+revision's pins are those of the second floorplan's revision.
 
 Bits of a bus run in ascending order from west to east. The south link pins
 of a partition stand at the same x as its north link pins, ``slink_out_*``
@@ -158,10 +159,10 @@ Supply pins (``VDD``, ``VSS``) are 221 shapes each on M7. Straps on M6
 (5.4 um) serve the top's own rows. Each partition's grid ends on M5 and is
 joined by the row's M6 straps. Of the
 2% static drop allowed per rail, the row takes 1% and the chip grid the
-other 1% up to the row's M7 pins. The row's sign-off run read 0.69% (4.8 mV)
-at 186.5 mW, and the partition's own run 0.42% (3.0 mV) at 23.2 mW, with
-2 mW for each SRAM, whose model has no power figures. Both revisions share
-the grid.
+other 1% up to the row's M7 pins. The row's sign-off run read 0.71% at
+187.5 mW, and the partition's own run 0.44% at 23.3 mW, with 2 mW for each
+SRAM, whose model has no power figures (release 1.1 build). Every revision
+shares the grid.
 
 Revision
 ========
@@ -178,9 +179,29 @@ The revision for the chip's second floorplan changes only the following:
 The outline, the partition pins, the power pins, the clock pin and the
 register port, reset, strap and scan pins stay where they are. Function and
 registers are unchanged, the clock tree and the partitions are the base's,
-and the revision changes 2.2% of the top's own cells (114 of 5,203, almost
-all of them resized on the AXI4-Stream paths). The partition is the same in
-both revisions.
+and the revision changes 95 of the top's 5,278 placed cells (1.80% by the
+sign-off command's count, almost all of them resized on the AXI4-Stream
+paths). The partition is the same in every revision.
+
+Metal revision
+==============
+
+The metal revision is a metal-only change of the second floorplan's
+revision. Its register map differs in two places (Chinchilla-OPN ports and
+registers, section "Register map of each revision"): STATUS bit 3
+(``alloc_failed``) and ID.version 0x02. Pins, budgets, outline, clock tree,
+cells and fill are those of the second floorplan's revision. The change
+uses 12 spare gates and one spare flop of the top, and rewires 40 nets.
+
+===========================  ==========================================
+masks                        in the metal revision
+===========================  ==========================================
+front end, cells and fill    unchanged
+M1 to M5, V1 to V4           changed
+V5, M6, V6, M7 and above     unchanged
+===========================  ==========================================
+
+The partition and its views are the same in every revision.
 
 Port budgets
 ============
@@ -188,17 +209,17 @@ Port budgets
 Input and output delays count from the mean clock arrival at the registers,
 as a share of the period of the port's clock.
 
-==================================================  ==========  ==========
-ports                                               base        revision
-==================================================  ==========  ==========
-``nlink_*``, ``slink_*`` (flits, valids, credits)   45%         55%
-``inj_data*``, ``inj_valid*``                       40%         48%
-``inj_ready``, ``ej_*``                             40%         40%
-``s_axis_*``, ``m_axis_*``                          40%         40%
-register port (``reg_clk``)                         35%         35%
-``row_id``, scan, test mode                         40%         40%
+==================================================  ============  ============
+ports                                               base          revision
+==================================================  ============  ============
+``nlink_*``, ``slink_*`` (flits, valids, credits)   45%           55%
+``inj_data*``, ``inj_valid*``                       40%           48%
+``inj_ready``, ``ej_*``                             40%           40%
+``s_axis_*``, ``m_axis_*``                          40%           40%
+register port (``reg_clk``)                         35%           35%
+``row_id``, scan, test mode                         40%           40%
 scan shift, every port                              40% of 10 ns  40% of 10 ns
-==================================================  ==========  ==========
+==================================================  ============  ============
 
 Clock at the row's pin
 ======================
@@ -206,23 +227,23 @@ Clock at the row's pin
 The row's tree starts at ``clk`` on the west edge and reaches every register
 and SRAM clock pin of the row, partitions included, through one balanced
 trunk. Flat timing of the routed base with every partition's parasitics
-gives the insertion delay from the pin (commit fdbc673, functional mode):
+gives the insertion delay from the pin (release 1.1 build, functional mode):
 
 =======  =======================  ==========  =========
 corner   insertion delay          mean        skew
 =======  =======================  ==========  =========
-SS       550.7 to 601.0 ps        572.7 ps    50.3 ps
-FF       374.1 to 417.5 ps        392.9 ps    43.4 ps
+SS       565.4 to 610.1 ps        587.2 ps    44.7 ps
+FF       383.0 to 419.4 ps        403.1 ps    36.4 ps
 =======  =======================  ==========  =========
 
 The chip's tree must deliver ``clk`` to the row's pin that much earlier than
-to its own registers that talk to the row. The revision keeps the base's
-tree. ``reg_clk`` reaches 72 registers in the west region within 2 ps.
+to its own registers that talk to the row. Both revisions keep the base's
+tree. ``reg_clk`` reaches 74 clock pins in the west region within 3 ps.
 
 Views
 =====
 
-``make layout`` (and ``make eco-row`` for the revision) writes each level's
+``make layout`` (``make eco-row`` and ``make metal-row`` for the revisions) writes each level's
 hand-off views into its ``views`` folder: GDS, abstract LEF, netlist, and for
 each corner (SS, TT, FF) the Liberty timing model and the SPEF, as well as
 the SDC of the functional and the shift mode. Each corner's Liberty and SPEF
@@ -230,15 +251,15 @@ come from a session of their own with that corner alone, because with
 several corners loaded the fast view takes the slow corner's clock to output
 and hides hold misses at the next level. The timing models are written from
 the constraints without their driving cells, which the model would otherwise
-count into every arc. The partition's views are the same in both revisions.
+count into every arc. The partition's views are the same in every revision.
 
 Sign-off status
 ===============
 
-The partition passes its whole sign-off run. The row, in both revisions, is
-open on two items that the sign-off command cannot judge at a row whose pins
-lie on its partitions' pins: 7,360 nets with no wire to extract
-(parasitics) and 7,409 ports with no top-level buffer (port buffers). The
-routing and LVS checks of the same runs find those nets closed, and each
-such port has its buffer inside the partition, whose own run passes both
-items. The row is therefore not signed off by the command.
+The partition passes its whole sign-off run. The row, in each of its three
+revisions, is open on two items that the sign-off command cannot judge at a
+row whose pins lie on its partitions' pins: 7,360 nets with no wire to
+extract (parasitics) and 7,410 ports with no top-level buffer (port
+buffers). The routing and LVS checks of the same runs find those nets
+closed, and each such port has its buffer inside the partition, whose own
+run passes both items. The row is therefore not signed off by the command.

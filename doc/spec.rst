@@ -898,6 +898,10 @@ clock tree, repair and hold buffers), so that the routed partition holds 52%
 of its core. With 3,054 um2 of scan-netlist cells, 4,093 um2 routed and
 2,809 um2 of macros, the partition needs 13,272 um2 at 52%, and the height
 equation above gives 99.34 um, rounded to 366 rows.
+The routed utilization must lie within 2 points of 52%, because the growth is
+known to about 5% (1.34 on the build that set it, 1.28 on the routed
+partition of release 1.0), which is 200 um2 or 1.5 points of the 13,234 um2
+core, and the rounding to whole rows and width steps adds at most 0.3 points.
 
 .. list-table::
    :header-rows: 1
@@ -1129,9 +1133,88 @@ partition alone sees. The partition therefore times its north and south link
 inputs and its inject inputs 50 ps later than their budgets, with a hold
 margin for each row interface, so that the base layout already meets the
 revision's budgets at the row and the partition needs no ECO. The revision
-then changes only the top: it moved the pins, resized 113 cells and added
-one on the AXI4-Stream paths (2.2% of the top's 5,203 placed cells), and
-rerouted their nets.
+then changes only the top: on the base with spare cells it moved the pins,
+resized 94 cells and added one on the AXI4-Stream paths (1.80% of the
+top's 5,278 placed cells by the sign-off command's count), and rerouted
+their nets.
+
+Spare cells
+===========
+
+Both levels carry spare cells for late fixes made in metal alone. A group
+holds what a fix of this logic takes: a two-input NAND and NOR, an inverter,
+AOI22, AO22 and OAI22 (the library has no multiplexer, so AO22 or AOI22 with
+an inverter stands in for one), a buffer, a scan flop, and a tie-high and a
+tie-low cell. The gates' inputs are tied low from the group's own tie cell,
+and gates, ties and tie nets are kept from repair. The tie-high cell is left
+free for the fix. A group is 4.3 um of one row.
+
+The spare flop of a group is an ordinary scan flop. It is clocked from the
+tree of its region (``clk``, or ``reg_clk`` for the two groups nearest the
+register port's pins in the top), is stitched into a chain of its clock with
+the other flops, and is left to the tree builder. Its D input is tied low, so
+a fix rewires only its D and QN.
+
+Groups are placed after the first global placement and locked there, so the
+timed placement works around them. A fix must find a group near the logic it
+changes, so we place them by reach, not by count.
+
+* Partition: 26 groups (260 cells, about 1% of the placed cells). Six
+  columns of three groups lie above the bank pairs, three columns of three
+  between the pairs and one group in each pair's pin channel. The groups
+  keep off the two places where the block's worst paths run: the band of the
+  status and configuration chains (their pins' height, plus 3 um) and the
+  link input buffers under the north and south link pins (the pins' width,
+  plus 3 um). Columns that fall there move to the pins' flanks. Every cell
+  of the partition then lies within 23.7 um of a group's centre, against
+  about 15 um for an even grid of 26 over the 10,400 um2 that the macros
+  leave, and the layout stage stops if a cell lies farther than 25 um.
+* Top: 12 groups (120 cells, about 2% of the top's own cells) in three
+  columns of four over the west region, which holds all of the top's own
+  logic but the east ties and the clock tree. Every cell of the west region
+  lies within 13.9 um of a group's centre.
+
+The spares are for fixes, not size. Placed cells, from the final DEFs of
+the release 1.1 build:
+
+==========================  =============  ==============
+level                       with spares    without spares
+==========================  =============  ==============
+partition                   24,542         24,282
+top, its own cells          5,278          5,158
+row                         201,614        199,414
+==========================  =============  ==============
+
+The partition's spares take 30 um2 of cells, so its utilization reads 51.1%
+with them, about 0.2 points more than without.
+
+The spare flops made the partition's tree about 11 ps later at its earliest
+sinks. The top's delay line, which sets its registers inside the
+partitions' spread, took one more light cell for it (run record of
+2026-12-20, spare cells).
+
+Metal revision
+==============
+
+The metal revision changes the register port of the second floorplan's
+revision in metal alone, on the spare cells of the top:
+
+* STATUS bit 3, ``alloc_failed``, is set when the allocator refuses an
+  ALLOC that the core executes, cleared by a write of 1 and by a core reset
+  (Chinchilla-OPN ports and registers, section "Register map of each
+  revision", gives the full rule).
+* ID.version reads 0x02.
+
+The RTL and testbench changes are patches in ``eco/metal/``, which make
+applies to a copy. A plan script finds the nets that the change taps in the
+revision's routed netlist by their logic function (the STATUS write and read
+decodes, the core reset, the captured ID access), and picks the nearest free
+spare cells. The new register is the spare flop on ``clk`` nearest the
+STATUS flags, already on the tree and on a chain. The change takes 12 gates
+and that flop, and no cell is added, removed, moved or resized, fill
+included. Only the changed nets are routed again, on M2 to M5 with every
+other net's wires held, so V5 and the layers above keep the revision's
+masks.
 
 Sizes after synthesis
 =====================

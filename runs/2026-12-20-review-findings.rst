@@ -1,11 +1,36 @@
-Unannotated drivers in flat timing and the utilization tolerance
-================================================================
+Findings of the release 1.0 review
+==================================
 
-Two of the own checks needed work after release 1.0: flat timing of the
-row reported drivers without parasitics, and the outline check held the
-partition's utilization to a tolerance that nothing derived. Both were
-worked on the routed build of release 1.0 (layout of commit fdbc673), which
-was not rebuilt.
+Three of the checks needed work after release 1.0: the sign-off command's
+sdc check did not hold the second floorplan's revision to its budgets,
+flat timing of the row reported drivers without parasitics, and the outline
+check held the partition's utilization to a tolerance that nothing derived.
+
+Revision budgets in the sdc check
+---------------------------------
+
+The revision's budgets (mesh links 55%, inject inputs 48%) are now locked
+limits, ``signoff/opn_row_eco.limits.toml``, listed first in the revision's
+configuration, which states no port budget of its own. The sdc check then
+holds the revision's SDC to them. On the routed revision of release 1.0
+(``--only sdc``), a copy of ``eco/opn_row.sdc`` with the link inputs at 50%
+fails, and the SDC itself passes::
+
+  FAIL  sdc          20 of 21 items passed
+        fail input_delay/func: nlink_in_flit[0], nlink_in_flit[100], nlink_in_flit[101] and 1037 more:
+        [0, 0.4685] ns against the mean clock arrival at SS (min at most 0, max at least 0.51535)
+
+  PASS  sdc          21 of 21 items passed
+
+``make check-revision-budgets`` and the outline, pin and disturbance parts
+of ``scripts/check_revision.py`` repeated the command's checks and are
+gone; the revision's own check keeps the moved pins' places and the
+partitions' places. The flat timing of the base at the revision's budgets
+(``make report-revision-budgets``) now reads the revision's SDC, the only
+statement of those budgets.
+
+The remaining two were worked on the routed build of release 1.0 (layout
+of commit fdbc673), which was not rebuilt.
 
 Unannotated drivers
 -------------------
@@ -106,6 +131,36 @@ the same without hold buffers and pads   47.4% pass   47.4% fail
 The spare cells of release 1.1, about 1% of the cells, add about 0.3
 points.
 
+DRC draws
+---------
+
+The sign-off command's drc check runs the deck on a draw of 10 um windows
+weighted toward dense wiring (36 of the partition's 140, 240 of the row's
+1,200). ``make drc-draws`` runs further ``--seed`` draws at both levels
+and ``scripts/drc_windows.py`` counts the windows that the union has
+covered: it places each checked window file on the die's grid by the
+shapes it holds, refuses a draw of another layout and fails until every
+window of the partition, and of the row's west region, channels and east
+region, is checked. On the release 1.1 build (all draws clean):
+
+==========================  ========  ===============  ==================
+level, region               draws     windows checked  windows unchecked
+==========================  ========  ===============  ==================
+partition, whole die        15        114 of 140       26
+row, whole die              3         552 of 1,200     648
+row, west region            3         42 of 50         8
+row, seven channels         3         92 of 170        78
+row, east region            3         11 of 20         9
+==========================  ========  ===============  ==================
+
+The partition's unchecked windows lie mostly over the SRAMs, where the
+little wiring makes a draw unlikely; its last draws added one window each.
+At the row about 20 more draws, each half an hour on this machine, would
+be needed for the west region, channels and east region. The row's windows
+over the partitions hold the partition's own layout, which the row's draws
+check again at its eight places; the count does not credit them to the
+partition.
+
 Open
 ----
 
@@ -115,5 +170,7 @@ Open
   scan netlist. On the placement of the same build it reads 46.6% placed
   and 55.2% projected, against the 50.7% that routing gave. Held to 2
   points it would fail, so it was left as it is.
-* Flat timing of the revision at the revision's budgets
-  (``make report-revision-budgets``) was not run again.
+* Flat timing of the base at the revision's budgets
+  (``make report-revision-budgets``) was not run again on the release 1.0
+  build; on the release 1.1 build it reads +16.0 ps at worst (record of
+  the spare cells).

@@ -9,7 +9,10 @@ the core, with the utilization that sign-off counts (cells, taps and macros).
 ``signoff.csv`` is written by the sign-off command's ``--record`` option,
 and the pictures ``opn_part.png`` and ``opn_row.png`` by ``make
 opn_part_image opn_row_image`` and ``opn_row_eco_west.png`` (the revision's
-west end with the moved pins) by ``make eco-row-image``. The files under
+west end with the moved pins) by ``make eco-row-image``, and
+``opn_row_metal_west.png`` (the metal revision's west region: cells in
+grey, spare groups in blue, the spares that the change uses in orange and
+its wires in red) by ``make metal-row-image``. The files under
 ``excerpts/`` are lines cut from the sign-off command's output.
 
 .. list-table::
@@ -245,3 +248,93 @@ west end with the moved pins) by ``make eco-row-image``. The files under
      - 0 in both
      - n/a
      - 2026-12-20-row-revision-budgets.rst
+   * - release 1.1: spare groups on an even grid (29)
+     - opn_part
+     - routed
+     - +0.5 (flow); -0.8 in flat timing of the partition, status chain
+     - 0
+     - +6.0 (flow, FF)
+     - 0
+     - 0 (router)
+     - n/a
+     - 2026-12-20-spare-cells.rst
+   * - release 1.1: 26 groups kept off the chain band and the link pins, whole sign-off run
+     - opn_part
+     - routed, GDS, views, whole sign-off run: SIGNOFF PASS
+     - +13.9 (sign-off)
+     - 0
+     - +7.6 (sign-off, FF)
+     - 0
+     - 0 (sign-off, 36 of 140 windows)
+     - 3,893 um2, 51.1%, 24,542 cells (260 spare)
+     - 2026-12-20-spare-cells.rst, excerpts/opn_part-signoff-5.txt
+   * - release 1.1: row on that partition, release 1.0 delay line
+     - opn_row
+     - routed, views, whole sign-off run: FAIL on hold
+     - +33.6 (sign-off)
+     - 0
+     - -6.7 (sign-off, FF, inj_data into partition 1, 87 endpoints)
+     - 0
+     - 0 (sign-off)
+     - n/a
+     - 2026-12-20-spare-cells.rst
+   * - release 1.1: partition hold margins 2 to 10 ps higher (trial)
+     - opn_part
+     - routed
+     - -9.3 (flow, credit inputs), TNS -82.8
+     - -82.8
+     - -1.2 (flow, FF)
+     - 0
+     - 0 (router)
+     - n/a
+     - 2026-12-20-spare-cells.rst
+   * - release 1.1: one more delay-line cell at the top, whole sign-off run
+     - opn_row
+     - routed, GDS, views, whole sign-off run: OPEN on parasitics and port buffers (tool rows)
+     - +19.8 (sign-off); flat +34.0 at SS, +16.0 on the revision's budgets
+     - 0
+     - +7.9 (sign-off, FF); flat +9.0 at FF
+     - 0
+     - 0 (sign-off, 240 of 1,200 windows)
+     - 5,278 cells of its own (120 spare) in 118,684 um2
+     - 2026-12-20-spare-cells.rst, excerpts/opn_row-signoff-5.txt
+   * - release 1.1: second floorplan's revision, whole sign-off run
+     - opn_row
+     - ECO stage, routed, GDS, views, whole sign-off run: OPEN on parasitics and port buffers (tool rows)
+     - +0.4 (sign-off); flat +15.0
+     - 0
+     - +8.3 (sign-off, FF); flat +9.0
+     - 0
+     - 0 (sign-off, 240 of 1,200 windows)
+     - 1 added, 94 resized of 5,278 top cells (1.80%, sign-off goal)
+     - excerpts/opn_row_eco-signoff-2.txt
+   * - release 1.1: metal stage, three routings
+     - opn_row
+     - metal stage: 24 shorts with M2 to M5 only; clean but 138 other nets rerouted on M2 to M7; clean on the 40 changed nets with other wires held
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 24, 0, 0 (router)
+     - 12 spare gates and 1 spare flop
+     - 2026-12-20-metal-revision.rst
+   * - release 1.1: metal revision, whole sign-off run
+     - opn_row
+     - metal stage, routed, GDS, views, whole sign-off run: OPEN on parasitics and port buffers (tool rows)
+     - +0.3 (sign-off); flat +15.1
+     - 0
+     - +8.3 (sign-off, FF); flat +9.0
+     - 0
+     - 0 (sign-off, 240 of 1,200 windows)
+     - no cell changed; masks M1 to M5, V1 to V4
+     - 2026-12-20-metal-revision.rst, excerpts/opn_row_metal-signoff-1.txt
+   * - release 1.1: further DRC draws (14 seeds from 2 to 16 at the partition, 2 and 3 at the row)
+     - both
+     - sign-off DRC only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in every draw; 114 of 140 partition and 552 of 1,200 row windows checked
+     - n/a
+     - 2026-12-20-review-findings.rst
