@@ -147,15 +147,15 @@ region, is checked. On the release 1.1 build (all draws clean):
 level, region               draws     windows checked  windows unchecked
 ==========================  ========  ===============  ==================
 partition, whole die        15        114 of 140       26
-row, whole die              3         552 of 1,200     648
-row, west region            3         42 of 50         8
-row, seven channels         3         92 of 170        78
-row, east region            3         11 of 20         9
+row, whole die              5         773 of 1,200     427
+row, west region            5         47 of 50         3
+row, seven channels         5         125 of 170       45
+row, east region            5         16 of 20         4
 ==========================  ========  ===============  ==================
 
 The partition's unchecked windows lie mostly over the SRAMs, where the
 little wiring makes a draw unlikely; its last draws added one window each.
-At the row about 20 more draws, each half an hour on this machine, would
+At the row about 16 more draws, each half an hour on this machine, would
 be needed for the west region, channels and east region. The row's windows
 over the partitions hold the partition's own layout, which the row's draws
 check again at its eight places; the count does not credit them to the

@@ -328,13 +328,13 @@ its wires in red) by ``make metal-row-image``. The files under
      - 0 (sign-off, 240 of 1,200 windows)
      - no cell changed; masks M1 to M5, V1 to V4
      - 2026-12-20-metal-revision.rst, excerpts/opn_row_metal-signoff-1.txt
-   * - release 1.1: further DRC draws (14 seeds from 2 to 16 at the partition, 2 and 3 at the row)
+   * - release 1.1: further DRC draws (14 seeds from 2 to 16 at the partition, 2 to 5 at the row)
      - both
      - sign-off DRC only
      - n/a
      - n/a
      - n/a
      - n/a
-     - 0 in every draw; 114 of 140 partition and 552 of 1,200 row windows checked
+     - 0 in every draw; 114 of 140 partition and 773 of 1,200 row windows checked
      - n/a
      - 2026-12-20-review-findings.rst

@@ -51,7 +51,7 @@ of this release was not run (see "Closed and open").
 | SLVT share | at most 35% | 11.2% | 2.1% of its own cells, 11.0% of the row | 3.1% of its own cells, 11.0% of the row | 3.1%, 11.0% |
 | skew across the block | at most 100 ps | in the row's figure | 44.7 ps at SS, 36.4 ps at FF over every register and SRAM clock pin (flat) | 47.3 ps at SS, 36.0 ps at FF (flat) | 47.7 ps at SS, 35.9 ps at FF (flat) |
 | static IR drop | 1% per level | 0.44%, 23.3 mW with 2 mW per SRAM (sign-off, estimate: typical-only SRAM model) | 0.71% at 187.5 mW (sign-off, estimate) | 0.71% at 187.5 mW (sign-off, estimate) | 0.71% at 187.5 mW (sign-off, estimate) |
-| DRC, LVS | clean | pass (sign-off); DRC clean on 114 of 140 windows over the sign-off draw and 14 more (`make drc-draws`) | pass (sign-off); DRC clean on 552 of 1,200 windows over the sign-off draw and 2 more, 145 of the 240 in the west region, channels and east region | pass (sign-off, 240 windows) | pass (sign-off, 240 windows) |
+| DRC, LVS | clean | pass (sign-off); DRC clean on 114 of 140 windows over the sign-off draw and 14 more (`make drc-draws`) | pass (sign-off); DRC clean on 773 of 1,200 windows over the sign-off draw and 4 more, 188 of the 240 in the west region, channels and east region | pass (sign-off, 240 windows) | pass (sign-off, 240 windows) |
 | cells | about 205,000 placed; 24,000 and 12,500 (estimates) | 14,334 synthesized; 24,542 placed, 260 of them spare | 3,562 synthesized; 5,278 placed of its own, 120 spare; the row places 201,614 (199,414 without spares, 97% of 205,000) | 1 added and 94 resized of 5,278 top cells, 449 nets rerouted (sign-off figures) | no cell added, removed, moved or resized (sign-off `frozen`, `base_layers`) |
 | revision's own targets | AXI4-Stream pins on the north edge within 60 um of the west end; at most 3% of cells changed; metal only | n/a | west edge | 0.5 to 39.6 um on the north edge, M3 and M5 (`make check-revision`); 1.80% of the top's cells changed (sign-off goal, at most 3%) | masks M1 to M5 and V1 to V4 changed, V5 and above unchanged (sign-off `frozen` layers and `make metal-row`) |
 | equivalence with the RTL | proved | sign-off equiv and rtl pass | sign-off equiv and rtl pass | `make equiv-row-eco` (partitions as boxes); sign-off equiv and rtl pass | `make equiv-row-metal` against the patched RTL (the unchanged netlist fails it); sign-off equiv and rtl pass |
@@ -107,10 +107,10 @@ Open (listed in `signoff/pending`; the row is **not signed off**):
 - DRC is judged on a draw of 10 um windows weighted toward dense wiring.
   Over the sign-off draw and further `--seed` draws (`make drc-draws`),
   every window checked is clean, but 26 of the partition's 140 windows
-  (mostly over the SRAMs, where little wiring draws them) and 648 of the
-  row's 1,200 are unchecked, among them 95 of the 240 in the west region,
+  (mostly over the SRAMs, where little wiring draws them) and 427 of the
+  row's 1,200 are unchecked, among them 52 of the 240 in the west region,
   channels and east region that only the row has. Covering them all would
-  take about 20 more row draws of half an hour each.
+  take about 16 more row draws of half an hour each.
 - `make -j 3 signoff` from a clean checkout was not run for this release;
   the sign-off runs above were made on the release build one at a time.
 - The tightest figure is the second floorplan's setup at SS on the north
