@@ -104,7 +104,7 @@ $(METAL_VIEWS)/opn_row.lef $(METAL_VIEWS)/opn_row.v $(METAL_VIEWS)/opn_row.sdc: 
 # CHANGED MASKS
 # Routing layers whose shapes differ from the second floorplan's revision;
 # those from V5 up must not.
-METAL_FROZEN_LAYERS = V5 M6 V6 M7
+METAL_FROZEN_LAYERS = V0 V5 M6 V6 M7 V7 M8 V8 M9 V9 Pad
 
 $(METAL_DIR)/reports/masks.txt: $(METAL_DIR)/final/opn_row.def eco/metal/masks.py
 	$(PYTHON_EXE) eco/metal/masks.py --before $(METAL_BASE)/opn_row.def --after $< --frozen $(METAL_FROZEN_LAYERS) > $@.new \

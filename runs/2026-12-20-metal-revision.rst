@@ -127,6 +127,10 @@ flat setup at SS            +15.0 ps            +15.1 ps
 flat hold at FF             +9.0 ps             +9.0 ps
 ==========================  ==================  ==================
 
+After these runs the configuration's ``layers`` list took in every layer
+that the change leaves alone (V0, and V5 to Pad); ``--only frozen`` on the
+same build passes all 17 items.
+
 The first run of the configuration failed one goal of the project's own,
 ``cells_added + cells_resized + cells_moved + cells_removed`` at most 0,
 with ``cells_added`` = 3 while ``base_layers`` found no change. The

@@ -95,11 +95,11 @@ reason = "row_id is a strap that is constant while the chip runs"
 # FROZEN BASE
 # A metal-only change: every cell and fill in its place, the clock tree,
 # the outline, ports and pins as in the second floorplan's revision, and
-# no wire or via from V5 up.
+# no wire or via from V5 up, nor on the contact layer.
 [frozen]
 start = "$metal_base/opn_row.def"
 keep = ["base_layers", "clock_tree", "outline", "ports", "pins", "pin_order"]
-layers = ["V5", "M6", "V6", "M7"]
+layers = ["V0", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "the register port change is wired on spare cells that the base carries, routed on M1 to M5"
 
 # DISTURBANCE
