@@ -15,6 +15,7 @@ CHECK_GROUPS ?= lock,design,bench,coverage,mutants
 CHECK_CORES ?= 4
 
 .PHONY: all check check-function check-part-place check-early signoff signoff-part signoff-row signoff-row-eco signoff-row-metal \
+  signoff-own-checks \
   check-function-part check-function-row check-function-metal check-early-part check-early-row check-early-eco check-early-metal
 
 all: layout eco-row metal-row
@@ -61,8 +62,13 @@ check-early-metal: synth-row-metal
 # runs, which take one lock, so that only one of them holds its memory at a
 # time. Each run adds its figures to runs/signoff.csv; with make -k the
 # rest still runs after a level that fails.
-signoff: signoff-part signoff-row signoff-row-eco signoff-row-metal own-checks own-checks-eco own-checks-metal \
-  own-checks-bad report-revision-budgets equiv-row-eco equiv-row-metal equiv-row-metal-bad pin-orders
+signoff: signoff-part signoff-row signoff-row-eco signoff-row-metal signoff-own-checks equiv-row-eco equiv-row-metal \
+  equiv-row-metal-bad
+
+# The own checks read what the layouts left in build/ and build nothing,
+# so they wait here for every layout and revision.
+signoff-own-checks: layout eco-row metal-row
+	$(MAKE) --no-print-directory own-checks own-checks-eco own-checks-metal own-checks-bad report-revision-budgets pin-orders
 
 SIGNOFF_RECORD ?= --record
 SIGNOFF_CORES ?= 8
