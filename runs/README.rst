@@ -338,3 +338,13 @@ its wires in red) by ``make metal-row-image``. The files under
      - 0 in every draw; 114 of 140 partition and 773 of 1,200 row windows checked
      - n/a
      - 2026-12-20-review-findings.rst
+   * - release 1.1: make -k -j 3 signoff, clean checkout of commit 4a30e71
+     - both
+     - every layout and revision to GDS and views, four whole sign-off runs: opn_part PASS, the row's three revisions OPEN on the two tool rows
+     - as above (identical DEFs and figures)
+     - 0
+     - as above
+     - 0
+     - 0 (sign-off)
+     - as above
+     - README (Targets and results)

@@ -35,8 +35,13 @@ its sign-off runs with `--record` (runs/signoff.csv) and the own checks
 report-revision-budgets`). "Sign-off" is the `signoff` command's run;
 "flat" is the project's flat timing of the routed row with every
 partition's parasitics. Records: runs/2026-12-20-spare-cells.rst and
-runs/2026-12-20-metal-revision.rst. A `make signoff` from a clean checkout
-of this release was not run (see "Closed and open").
+runs/2026-12-20-metal-revision.rst. A clean checkout of commit 4a30e71
+beside the locked limits ran `make -k -j 3 signoff` in 93 minutes: it
+rebuilt the same four layouts (identical DEFs), and the four sign-off runs
+gave the same figures and verdicts, the lock check passing in each. Its
+own checks had started before the layouts existed, a fault of that
+commit's Makefile fixed in commit 5223596; run again there with
+`make -k signoff-own-checks`, they all passed, bad inputs included.
 
 | target | specification | `opn_part` | `opn_row` base | second floorplan | metal revision |
 |---|---|---|---|---|---|
@@ -111,8 +116,6 @@ Open (listed in `signoff/pending`; the row is **not signed off**):
   row's 1,200 are unchecked, among them 52 of the 240 in the west region,
   channels and east region that only the row has. Covering them all would
   take about 16 more row draws of half an hour each.
-- `make -j 3 signoff` from a clean checkout was not run for this release;
-  the sign-off runs above were made on the release build one at a time.
 - The tightest figure is the second floorplan's setup at SS on the north
   link flits into partition 6 at 55%, +0.4 ps in sign-off (release 1.0:
   +5.2 ps). The spare flops made the partition's tree 11 ps later; the one
