@@ -14,7 +14,8 @@ top_layer = "M5"
 top_supply_layer = "M5"
 
 [power]
-# each SRAM macro draws 2 mW
+# added to each SRAM macro's own Liberty power, so that power and IR drop
+# assume at least the specification's 2 mW per macro
 macro_mw.fakeram_256x64 = 2.0
 
 # CLOCKS
