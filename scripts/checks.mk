@@ -29,9 +29,9 @@ PIN_ORDER_DIR ?= doc/pins
 CHECK_XSIM_NETLISTS ?= build/opn_part/synth/opn_part.v build/opn_row/synth/opn_row.v
 
 .PHONY: own-checks check-scan check-scan-part check-scan-row check-scan-part-verilator check-xsim check-xsim-rtl check-xsim-netlist \
-  check-vt check-outline check-flat check-revision pin-orders own-checks-eco own-checks-metal
+  check-vt check-outline check-flat check-revision pin-orders own-checks-eco own-checks-metal check-hold-cells
 
-own-checks: check-scan check-xsim check-vt check-outline check-flat
+own-checks: check-scan check-xsim check-vt check-outline check-flat check-hold-cells
 
 # The same checks on the ECO revision's row, with its own constraints, and
 # the revision's targets against the base.
@@ -110,6 +110,18 @@ pin-orders:
 	$(CHECK_PYTHON) scripts/pin_order.py --def $(CHECK_ECO_DEF) --out $(PIN_ORDER_DIR)/opn_row_eco.csv
 	$(CHECK_PYTHON) scripts/pin_order.py --def build/opn_row_metal/final/opn_row.def --out $(PIN_ORDER_DIR)/opn_row_metal.csv
 
+# HOLD-FIX CELLS
+# The partition's hold-fix cells by the cause of the path they pad, at most
+# HOLD_CELL_LIMIT of them.
+HOLD_CELL_LIMIT ?= 3500
+CHECK_LEFS = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(CHECK_PLATFORM)/lef/fakeram_256x64.lef
+
+check-hold-cells:
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECK_PYTHON) scripts/hold_causes.py --def $(CHECK_PART_DEF) --lef $(CHECK_LEFS) --max $(HOLD_CELL_LIMIT) \
+	  --csv $(CHECKS_DIR)/hold_causes.csv
+
 # FLAT TIMING
 # One sta session for each mode and corner, one after the other.
 FLAT_RUNS = func_ss func_ff shift_ss shift_ff
@@ -147,7 +159,8 @@ report-revision-budgets:
 # a scan flop whose scan input is tied to scan_en, an RTL copy whose
 # stream output valid has no reset, a partition DEF with every cell made
 # SLVT, a partition DEF without its hold buffers, a row DEF with the east
-# partition moved 5 um east, flat timing without the row's parasitics or
+# partition moved 5 um east, a partition DEF with one hold cell made a NAND
+# gate, flat timing without the row's parasitics or
 # without those of one partition output net, a row whose clock net to
 # partitions 6 and 7 carries 200 fF more than its wire, and a revision
 # DEF with one AXI4-Stream pin moved to x = 80 um.
@@ -176,6 +189,9 @@ own-checks-bad:
 	perl -pe 's/^(\s+- g_part\\\[7\\\]\.u_part opn_part \+ (?:FIXED|PLACED) \( )(\d+)/$$1.($$2 + 5000)/e' $(CHECK_ROW_DEF) \
 	  > $(BAD_DIR)/opn_row_channel.def
 	$(call expect_failure,$(CHECK_PYTHON) scripts/outline.py --row $(BAD_DIR)/opn_row_channel.def --part-lef $(CHECK_PART_LEF),outline)
+	perl -pe 's/^(\s+- hold\S* )(?:BUF|HB)\w+(_ASAP7_75t_\w+ \+)/$${1}NAND2x1$$2/ && $$done++ if !$$done' $(CHECK_PART_DEF) \
+	  > $(BAD_DIR)/opn_part_hold_nand.def
+	$(call expect_failure,$(CHECK_PYTHON) scripts/hold_causes.py --def $(BAD_DIR)/opn_part_hold_nand.def --lef $(CHECK_LEFS),hold-cells)
 	$(call expect_failure,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-flat-func_ss CHECKS_DIR=$(BAD_DIR) CHECK_ROW_SPEF=$(BAD_DIR)/none.spef,flat)
 	$(call expect_failure,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-flat-func_ss CHECKS_DIR=$(BAD_DIR)/skew FLAT_EXTRA_TCL=tests/cases/flat_skew_load.tcl,skew)
 	perl -0777 -pe '($$id) = /^\*(\d+) ej_valid\[0\]$$/m or die; s/^\*D_NET \*$$id .*?^\*END\n//ms or die' \
