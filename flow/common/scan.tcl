@@ -221,7 +221,7 @@ proc port_net {name} {
 # SEGMENTS BY LOCATION
 # Flops are cut into as many horizontal bands as there are segments, by
 # height; east segments run with x, west segments against it. Each segment
-# is {in_net out_net direction}.
+# is {in_net out_net direction}; each is returned with its flops' names.
 proc stitch_by_location {flops segments enable_port} {
   set enable_net [port_net $enable_port]
   set keyed {}
@@ -246,7 +246,143 @@ proc stitch_by_location {flops segments enable_port} {
       lappend chain [lindex $entry 2]
     }
     stitch_segment $chain $in_net $out_net $enable_net
-    lappend report [list [$in_net getName] [$out_net getName] [llength $chain]]
+    set names {}
+    foreach flop $chain {
+      lappend names [$flop getName]
+    }
+    lappend report [list [$in_net getName] [$out_net getName] $direction $names]
   }
   return $report
+}
+
+# REORDER BY CLOCK LEAF
+# Stitched before the tree exists, neighbouring flops often hang on
+# different leaves, and each such link needs hold cells for the skew
+# between them. Once the tree stands, each segment keeps its flops, its
+# ports and its inversion, but runs through one leaf's flops before the
+# next, leaves in the segment's direction by the mean x of their flops.
+# Repair may have put buffers and inverter pairs on the old links and
+# merged the end cell with a function one, so every link is made anew from
+# QN to SI, and the end gets a cell of its own ahead of the output's port
+# buffer. Cells left without a load are removed.
+proc clock_leaf {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  set driver [driver_of $net]
+  return [expr {$driver eq "" ? [$net getName] : [[$driver getInst] getName]}]
+}
+
+# The output's port buffer and the inversions from the flop ahead of it.
+proc scan_end {out_port} {
+  set net [port_net $out_port]
+  set port_buffer [[driver_of $net] getInst]
+  if {![regexp {^(BUF|HB)} [[$port_buffer getMaster] getName]]} {
+    error "scan: $out_port has no port buffer"
+  }
+  set inversions 0
+  set net [[$port_buffer findITerm A] getNet]
+  while {1} {
+    set cell [[driver_of $net] getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return [list $port_buffer $inversions]
+    }
+    if {[string match INV* $master]} {
+      incr inversions
+    } elseif {![regexp {^(BUF|HB)} $master]} {
+      error "scan: [$cell getName] ($master) on the way to $out_port"
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+}
+
+proc remove_unloaded_buffers {} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst isDoNotTouch] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+          odb::dbNet_destroy $net
+        }
+        incr removed
+        set found 1
+      }
+    }
+  }
+  return $removed
+}
+
+proc reorder_by_leaf {segments} {
+  set block [ord::get_db_block]
+  set links_before 0
+  set links_after 0
+  foreach segment $segments {
+    lassign $segment in_port out_port direction names
+    set flops {}
+    foreach name $names {
+      set flop [$block findInst $name]
+      if {$flop eq "NULL"} {
+        error "scan: no flop $name in the segment from $in_port"
+      }
+      lappend flops $flop
+    }
+    set head [[[lindex $flops 0] findITerm SI] getNet]
+    lassign [scan_end $out_port] port_buffer inversions
+
+    set sign [expr {$direction eq "east" ? 1 : -1}]
+    set groups [dict create]
+    set previous_leaf ""
+    foreach flop $flops {
+      set leaf [clock_leaf $flop]
+      if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+        incr links_before
+      }
+      set previous_leaf $leaf
+      lassign [inst_center $flop] x y
+      dict lappend groups $leaf [list [expr {$sign * $x}] $flop]
+    }
+    set keyed {}
+    dict for {leaf members} $groups {
+      set sum 0
+      foreach member $members {
+        set sum [expr {$sum + [lindex $member 0]}]
+      }
+      lappend keyed [list [expr {double($sum) / [llength $members]}] [lsort -integer -index 0 $members]]
+    }
+    set order {}
+    foreach group [lsort -real -index 0 $keyed] {
+      foreach member [lindex $group 1] {
+        lappend order [lindex $member 1]
+      }
+    }
+    incr links_after [expr {[dict size $groups] - 1}]
+
+    foreach flop $flops {
+      [$flop findITerm SI] disconnect
+    }
+    set previous $head
+    foreach flop $order {
+      [$flop findITerm SI] connect $previous
+      set previous [[$flop findITerm QN] getNet]
+    }
+    set master [[[lindex $order end] getMaster] getName]
+    set suffix [string range $master [string first _ $master] end]
+    set last [new_cell [expr {$inversions % 2 ? "INVx1" : "BUFx2"}]$suffix scan_out]
+    set end_net [new_net scan_end]
+    [$last findITerm A] connect $previous
+    [$last findITerm Y] connect $end_net
+    [$port_buffer findITerm A] disconnect
+    [$port_buffer findITerm A] connect $end_net
+    lassign [inst_center [lindex $order end]] x y
+    $last setLocation $x $y
+    $last setPlacementStatus PLACED
+  }
+  set removed [remove_unloaded_buffers]
+  puts "scan reorder: links between leaves $links_before before, $links_after after; $removed cells left without a load removed"
 }

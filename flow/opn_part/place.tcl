@@ -101,10 +101,14 @@ for {set k 0} {$k < 8} {incr k} {
 }
 set chains [stitch_by_location $flops $segments scan_en]
 set chain_report [open $reports_dir/scan_chains.rpt w]
+set chain_order [open $results_dir/scan_order.txt w]
 foreach chain $chains {
-  puts $chain_report [join $chain " "]
+  lassign $chain in_net out_net direction names
+  puts $chain_report "$in_net $out_net [llength $names]"
+  puts $chain_order [list $in_net $out_net $direction $names]
 }
 close $chain_report
+close $chain_order
 
 # PORT BUFFERS
 # Every switching port meets a buffer of its own, so the block's pins load

@@ -72,9 +72,15 @@ lappend chains {*}[stitch_by_location [dict get $by_clock reg_clk] \
   [list [list [port_net "scan_in\[8\]"] [port_net "scan_out\[8\]"] west]] scan_en]
 set chain_report [open $reports_dir/scan_chains.rpt w]
 foreach chain $chains {
-  puts $chain_report [join $chain " "]
+  lassign $chain in_net out_net direction names
+  puts $chain_report "$in_net $out_net [llength $names]"
 }
 close $chain_report
+
+# PORT BUFFERS
+# After the stitch, so that every scan enable pin, the spare flops' too,
+# lies behind the scan_en buffer.
+keep_port_buffers $port_buffer $partition_ports
 
 # TIMED PLACEMENT
 global_placement -timing_driven -density $place_density
