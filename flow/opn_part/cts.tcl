@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/opn_part/setup.tcl
 source $::env(FLOW_DIR)/common/clock.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/common/reports.tcl
 
 set block [ord::get_db_block]
@@ -51,6 +52,12 @@ foreach pair $sram_clocks {
 }
 tool_after_clock_tree $clock_max_skew
 
+# SCAN ORDER BY LEAF
+set chain_order [open $results_dir/scan_order.txt]
+set segments [split [string trim [read $chain_order]] \n]
+close $chain_order
+reorder_by_leaf $segments
+
 estimate_parasitics -placement
 tee -file $reports_dir/4_cts_clock.rpt {report_clock_latency -digits 1}
 tee -file $reports_dir/4_cts_clock.rpt -append {report_clock_skew -digits 1}
@@ -81,8 +88,9 @@ for {set round 0} {$round < $hold_pad_rounds} {incr round} {
         || [get_property $setup_path slack] < $hold_pad_setup_reserve} {
       continue
     }
+    set pad_cell [hold_pad_cell [expr {$hold_margin - [get_property $hold_path slack]}]]
     set port_buffer_inst [[lindex [[[$block findBTerm [get_full_name $port]] getNet] getITerms] 0] getInst]
-    insert_buffer -buffer_cell $hold_pad_cell -net [get_nets -of_objects [get_pins [$port_buffer_inst getName]/Y]] \
+    insert_buffer -buffer_cell $pad_cell -net [get_nets -of_objects [get_pins [$port_buffer_inst getName]/Y]] \
       -buffer_name hold_pad -net_name hold_pad_net
     incr padded
   }
@@ -92,6 +100,7 @@ for {set round 0} {$round < $hold_pad_rounds} {incr round} {
   }
   estimate_parasitics -placement
 }
+
 read_sdc $::env(SDC_FILE)
 
 # TIMING REPAIR
@@ -99,13 +108,22 @@ set_dont_use [get_lib_cells $rvt_buffers]
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin {*}[tool_repair_design_options]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold
 
 # HOLD WITHOUT PORT DRIVERS
 # The views for the row are written without the ports' driving cells, whose
 # delay hides hold misses at the inputs; hold is repaired that way too.
 set_drive 0 [all_inputs]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold
+read_sdc $::env(SDC_FILE)
+
+# SHIFT-MODE HOLD
+# The chains shift on the same tree, and their hold is repaired to the same
+# margin with the shift mode's constraints.
+set ::env(SIGNOFF_MODE) shift
+read_sdc $::env(SDC_FILE)
+repair_hold
+set ::env(SIGNOFF_MODE) func
 read_sdc $::env(SDC_FILE)
 
 keep_port_buffers $port_buffer

@@ -24,13 +24,22 @@ global_route -start_incremental
 set_dont_use [get_lib_cells $rvt_buffers]
 repair_design -slew_margin $slew_margin {*}[tool_repair_design_options]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold
 
 # HOLD WITHOUT PORT DRIVERS
 # The views for the row are written without the ports' driving cells, whose
 # delay hides hold misses at the inputs; hold is repaired that way too.
 set_drive 0 [all_inputs]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold
+read_sdc $::env(SDC_FILE)
+
+# SHIFT-MODE HOLD
+# The chains shift on the same tree, and their hold is repaired to the same
+# margin with the shift mode's constraints.
+set ::env(SIGNOFF_MODE) shift
+read_sdc $::env(SDC_FILE)
+repair_hold
+set ::env(SIGNOFF_MODE) func
 read_sdc $::env(SDC_FILE)
 
 keep_port_buffers $port_buffer

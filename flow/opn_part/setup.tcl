@@ -38,19 +38,44 @@ set clock_max_skew 25                     ;# ps, of the row's 100
 set setup_margin 15
 set slew_margin 10                        ;# percent, sign-off's extraction loads the nets more
 set hold_margin 6
-set hold_buffer_percent 50                ;# the row's hold margin at the inputs takes thousands
-# Hold buffers on the row's inputs are sized at FF and cost their delay again
-# at SS, where an RVT buffer is 1.9 times slower and an LVT one 1.76 times.
-# Repair therefore takes no RVT buffer, which leaves the inputs' paths about
-# 7% more of their setup budget at the same hold margin.
+set hold_buffer_percent 50
+
+# HOLD CELLS
+# A hold cell is sized at FF and costs its delay again at SS (table in the
+# spec). RVT costs the most there, so repair takes no RVT buffer. The delay
+# cells, which the flow's don't-use list keeps out with every *xp* cell,
+# are freed in LVT and SLVT for hold repair alone.
 set rvt_buffers {BUF*_ASAP7_75t_R}
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+  HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+
+proc repair_hold {} {
+  unset_dont_use [get_lib_cells $::hold_delay_cells]
+  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
+  set_dont_use [get_lib_cells $::hold_delay_cells]
+}
 
 # HOLD PADS
 # Inputs driven from the row's pins or a neighbour partition, as the SDC
-# lists them for their hold margin.
+# lists them for their hold margin. Each round gives a port that misses the
+# smallest SLVT delay cell that covers its miss at FF, or the largest.
 set row_driven_inputs {inj_* ej_ready* nlink_* slink_* wlink_* elink_* cfg_in_* stat_in_* scan_east_in* scan_west_in*}
-set hold_pad_cell HB2xp67_ASAP7_75t_L
+set hold_pad_cells {
+  HB1xp67_ASAP7_75t_SL 15
+  HB2xp67_ASAP7_75t_SL 21
+  HB3xp67_ASAP7_75t_SL 28
+  HB4xp67_ASAP7_75t_SL 35
+}
 set hold_pad_rounds 12
+
+proc hold_pad_cell {miss} {
+  foreach {cell delay} $::hold_pad_cells {
+    if {$delay >= $miss} {
+      return $cell
+    }
+  }
+  return [lindex $::hold_pad_cells end-1]
+}
 set hold_pad_setup_reserve 60             ;# ps of setup slack a port keeps before it takes another cell
 
 # SCAN
