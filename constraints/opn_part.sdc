@@ -116,28 +116,32 @@ if {$sdc_mode eq "func"} {
   set_input_delay {*}$clk_reference -max [expr {$inject_percent * $clk_period / 100.0 + $row_setup_allowance}] $inject_row_inputs
 }
 
-# Inputs driven from the row's pins or a neighbour partition take a negative -min, so that the block's hold repair
-# pads them for the row, where the same derates cost hold too. Each row interface has its own margin, set from the
-# row's timing at FF on the partition's views so that about 7 ps remain there. More margin costs setup, since the
-# hold buffers take 1.8 times their delay at SS. The eject readies and the inputs from a neighbour partition keep
-# 50 ps, the former because they enable clock gates early in the tree, the latter since the timer credits the
-# common part of two partitions' clock paths.
-set row_driven [get_ports -filter "direction == input" \
-  {inj_* ej_ready* nlink_* slink_* wlink_* elink_* cfg_in_* stat_in_* scan_east_in* scan_west_in*}]
-set_input_delay {*}$clk_reference -min -50 $row_driven
+# Inputs driven from the row's pins take a negative -min, so that the block's hold repair pads them for the row,
+# where the 5% derates act on the whole clock path to the partition's registers but not on the reference of the
+# row's port delays. Each margin is the class's need in flat timing of the row at FF on release 1.1 (its margin then
+# less its flat slack) plus a reserve of 20 ps: the sign-off floor of 5 ps, the 12 ps by which the row's sign-off on
+# the partition's views read these inputs worse than flat timing, and 3 ps for the spread of a new layout. More
+# margin costs setup, since a hold cell takes 1.7 to 1.9 times its delay at SS.
 set row_hold_margins {
-  nlink_out_credit 46
+  nlink_out_credit 45
   slink_out_credit 54
-  nlink_in_flit* 52
-  slink_in_flit* 48
-  nlink_in_valid 44
-  slink_in_valid 51
+  nlink_in_flit* 42
+  slink_in_flit* 41
+  nlink_in_valid 39
+  slink_in_valid 36
   inj_data* 43
-  inj_valid* 41
+  inj_valid* 40
+  ej_ready* 37
+  scan_east_in* 10
+  scan_west_in* 10
 }
 foreach {pattern margin} $row_hold_margins {
   set_input_delay {*}$clk_reference -min -$margin [get_ports $pattern]
 }
+# The east and west links and the configuration and status chains come from the neighbour partition or the top's
+# west registers, whose clock-to-output and port buffer come before any change. Flat timing at FF read 104 to
+# 140 ps of hold slack on them with 50 ps of margin (release 1.1), so they keep the -min of 0 of their budgets.
+# The scan chains' inputs keep 10 ps, since partition 0's come straight from the row's scan inputs.
 
 # RESET
 if {$sdc_mode eq "func"} {
