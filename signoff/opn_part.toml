@@ -67,3 +67,15 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the raw mesh reset is asserted asynchronously and released through the partition's own two-stage synchronizer"
+
+# TIMING FLOOR
+# Every sign-off slack keeps 5 ps of setup and of hold.
+[[goal]]
+figure = "setup_floor_ns"
+value = "setup_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_floor_ns"
+value = "hold_slack_ns"
+min = 0.005

@@ -87,3 +87,15 @@ reason = "the core's read data is held while its acknowledge level is high and i
 scheme = "static"
 from = ["row_id"]
 reason = "row_id is a strap that is constant while the chip runs"
+
+# TIMING FLOOR
+# Every sign-off slack keeps 5 ps of setup and of hold.
+[[goal]]
+figure = "setup_floor_ns"
+value = "setup_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_floor_ns"
+value = "hold_slack_ns"
+min = 0.005

@@ -117,3 +117,15 @@ value = "100.0 * cells_moved / placed_cells"
 figure = "eco_changed_pct"
 value = "100.0 * (cells_added + cells_resized + cells_moved + cells_removed) / placed_cells"
 max = 3.0
+
+# TIMING FLOOR
+# Every sign-off slack keeps 5 ps of setup and of hold.
+[[goal]]
+figure = "setup_floor_ns"
+value = "setup_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_floor_ns"
+value = "hold_slack_ns"
+min = 0.005
