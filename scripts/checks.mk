@@ -29,7 +29,7 @@ PIN_ORDER_DIR ?= doc/pins
 CHECK_XSIM_NETLISTS ?= build/opn_part/synth/opn_part.v build/opn_row/synth/opn_row.v
 
 .PHONY: own-checks check-scan check-scan-part check-scan-row check-scan-part-verilator check-xsim check-xsim-rtl check-xsim-netlist \
-  check-vt check-outline check-flat check-revision pin-orders own-checks-eco own-checks-metal check-hold-cells
+  check-vt check-outline check-flat check-revision pin-orders own-checks-eco own-checks-metal check-hold-cells report-delay-cells
 
 own-checks: check-scan check-xsim check-vt check-outline check-flat check-hold-cells
 
@@ -116,6 +116,10 @@ pin-orders:
 HOLD_CELL_LIMIT ?= 3500
 CHECK_LEFS = $(CHECK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(CHECK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(CHECK_PLATFORM)/lef/fakeram_256x64.lef
+
+# The hold cells' delay at FF against SS, the table of the spec.
+report-delay-cells:
+	$(CHECK_PYTHON) scripts/delay_cells.py --lib-dir $(CHECK_PLATFORM)/lib/NLDM
 
 check-hold-cells:
 	@mkdir -p $(CHECKS_DIR)

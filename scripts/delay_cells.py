@@ -1,9 +1,10 @@
 """Delay of each hold-fix candidate at FF against its cost at SS.
 
-Reads the library's buffer tables and prints, for every candidate cell and
-threshold voltage, the mean of the rise and fall delay at one input slew and
-load, at FF and at SS, their ratio, the cell's area and the FF delay per
-square micron. A cell or table that is missing fails the run.
+Reads the library's buffer tables and prints, as a reStructuredText table for
+the spec, for every candidate cell and threshold voltage, the mean of the rise
+and fall delay at one input slew and load, at FF and at SS, their ratio, the
+cell's area and the FF delay per square micron. A cell or table that is
+missing fails the run.
 """
 
 import argparse
@@ -75,8 +76,10 @@ def main():
     parser.add_argument("--slew", type=float, default=20.0, help="input slew, ps")
     parser.add_argument("--load", type=float, default=1.5, help="output load, fF")
     args = parser.parse_args()
-    print(f"| cell | Vt | FF delay (ps) | SS delay (ps) | SS/FF | area (um2) | FF delay per um2 |")
-    print("|---|---|---|---|---|---|---|")
+    rule = "=======  ====  =============  =============  =====  ==========  ================"
+    print(rule)
+    print("cell     Vt    FF delay (ps)  SS delay (ps)  SS/FF  area (um2)  FF delay per um2")
+    print(rule)
     try:
         for base in CANDIDATES:
             for suffix, flavor in FLAVORS.items():
@@ -87,11 +90,12 @@ def main():
                     found[corner] = delay(library, cell, args.slew, args.load)
                 fast, area = found["FF"]
                 slow, _ = found["SS"]
-                print(f"| {base} | {flavor} | {fast:.1f} | {slow:.1f} | {slow / fast:.2f} | {area:.4f} | "
-                      f"{fast / area:.0f} |")
+                print(f"{base:7s}  {flavor:4s}  {fast:13.1f}  {slow:13.1f}  {slow / fast:5.2f}  {area:10.4f}  "
+                      f"{fast / area:16.0f}")
     except (LookupError, OSError) as error:
         print(f"delay cells: FAIL: {error}")
         return 1
+    print(rule)
     return 0
 
 
