@@ -53,7 +53,7 @@ $(PART_DIR)/1_floorplan.odb: $(PART_NETLIST) $(PART_SDC) $(FLOW_COMMON) $(FLOW_D
 $(PART_DIR)/2_pdn.odb: $(PART_DIR)/1_floorplan.odb $(FLOW_DIR)/opn_part/pdn.tcl
 	$(call layout_stage,opn_part,pdn,$<,,$(PART_SDC),$(SRAM_LEF),$(SRAM_LIB))
 
-$(PART_DIR)/3_place.odb: $(PART_DIR)/2_pdn.odb $(FLOW_DIR)/opn_part/place.tcl $(FLOW_DIR)/common/spares.tcl
+$(PART_DIR)/3_place.odb: $(PART_DIR)/2_pdn.odb $(FLOW_DIR)/opn_part/place.tcl
 	$(call layout_stage,opn_part,place,$<,,$(PART_SDC),$(SRAM_LEF),$(SRAM_LIB))
 
 $(PART_DIR)/4_cts.odb: private STAGE_CORNERS = ss ff
@@ -80,7 +80,7 @@ $(ROW_DIR)/1_floorplan.odb: $(ROW_NETLIST) $(ROW_SDC) $(PART_VIEW_FILES) $(FLOW_
 $(ROW_DIR)/2_pdn.odb: $(ROW_DIR)/1_floorplan.odb $(FLOW_DIR)/opn_row/pdn.tcl
 	$(call layout_stage,opn_row,pdn,$<,,$(ROW_SDC),$(ROW_BLOCKS),$(ROW_BLOCK_LIBS))
 
-$(ROW_DIR)/3_place.odb: $(ROW_DIR)/2_pdn.odb $(FLOW_DIR)/opn_row/place.tcl $(FLOW_DIR)/common/spares.tcl
+$(ROW_DIR)/3_place.odb: $(ROW_DIR)/2_pdn.odb $(FLOW_DIR)/opn_row/place.tcl
 	$(call layout_stage,opn_row,place,$<,,$(ROW_SDC),$(ROW_BLOCKS),$(ROW_BLOCK_LIBS))
 
 $(ROW_DIR)/4_cts.odb: private STAGE_CORNERS = ss ff

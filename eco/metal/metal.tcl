@@ -42,7 +42,7 @@ foreach item $metal_connections {
   if {$iterm eq "NULL"} {
     error "metal: $inst_name has no pin $pin"
   }
-  foreach object [list $inst [$iterm getNet] [$block findNet $net_name]] {
+  foreach object [list $inst [$iterm getNet]] {
     if {$object ne "NULL" && [$object isDoNotTouch]} {
       $object setDoNotTouch 0
       lappend released $object

@@ -18,7 +18,7 @@ from netlist_logic import Cone, Netlist, fanin, platform_liberty, read_liberty_f
 # SPARE CELLS
 # Each function the change needs, and the spare cells that give it. Pins
 # named here take the function's inputs in order, the third list's pins go
-# to the group's tie-high net, and pins left out stay on the group's
+# to the group's free tie-high cell, and pins left out stay on the group's
 # tie-low net.
 FORMS = {
     "nor2": [("nor", ["A", "B"], []), ("aoi22", ["A1", "B1"], ["A2", "B2"])],
@@ -214,17 +214,6 @@ def main():
     flop_qn = netlist.cells[flop][1]["QN"]
     print(f"INFO alloc_failed register: {flop} on {netlist.cells[flop][1]['CLK']}")
 
-    # PORT BUFFERS
-    # A port that the change taps is read behind its port buffer, which must
-    # stay the port's only load.
-    def inside(net):
-        if net.split("[")[0] not in netlist.inputs:
-            return net
-        loads = netlist.loads.get(net, [])
-        if len(loads) != 1 or not netlist.cells[loads[0][0]][0].startswith("BUF"):
-            fail(f"port {net} has no buffer of its own")
-        return netlist.cells[loads[0][0]][1]["Y"]
-
     # GATES
     connections = []
     new_nets = []
@@ -239,13 +228,15 @@ def main():
             fail(f"no spare cell left for {function} ({output})")
         group, cell = chosen
         tie = f"spare_{group}_high"
-        tied = [pin for pin, net in zip(pins, inputs) if net == "HIGH"] + high
-        if tied and netlist.cells.get(f"spare_{group}_tiehi", ("", {}))[1].get("H") != tie:
-            fail(f"spare_{group}_tiehi does not drive {tie} in the revision")
         for pin, net in zip(pins, inputs):
-            connections.append((cell, pin, tie if net == "HIGH" else inside(net)))
+            if net == "HIGH":
+                net = tie
+            connections.append((cell, pin, net))
         for pin in high:
             connections.append((cell, pin, tie))
+        if any(net == tie for _, _, net in connections) and tie not in new_nets:
+            new_nets.append(tie)
+            connections.append((f"spare_{group}_tiehi", "H", tie))
         connections.append((cell, "Y", output))
         new_nets.append(output)
         cells.append(cell)

@@ -82,13 +82,9 @@ proc save_stage {name} {
 # PORT BUFFERS
 # Every port that switches meets a buffer of its own. buffer_ports leaves
 # out the ports under case analysis, and repair can take a port buffer out
-# again, so each bare port gets one here and every port net is then kept
-# from repair. An output may end in an inverter of its own. Clock ports are
-# left to the tree, and an input that no cell reads gets nothing. Ports
-# that match a pattern of on_block lie on a block's pins with no room for
-# a cell between, and are left as they are. Hold repair may size an input's
-# port buffer into a delay cell.
-proc keep_port_buffers {buffer_cell {on_block {}}} {
+# again, so each bare input gets one here and every port net is then kept
+# from repair. Clock ports are left to the tree.
+proc keep_port_buffers {buffer_cell} {
   set block [ord::get_db_block]
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -96,38 +92,28 @@ proc keep_port_buffers {buffer_cell {on_block {}}} {
       lappend clock_ports [get_full_name $source]
     }
   }
-  set inputs 0
-  set outputs 0
+  set added 0
+  set bare_outputs {}
   foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in $clock_ports} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
       continue
     }
-    set abutted 0
-    foreach pattern $on_block {
-      if {[string match $pattern $name]} {
-        set abutted 1
-      }
-    }
-    set pins [$net getITerms]
-    if {$abutted || [llength $pins] == 0} {
-      continue
-    }
-    set master [[[[lindex $pins 0] getInst] getMaster] getName]
-    set own [expr {[llength $pins] == 1 && [llength [$net getBTerms]] == 1}]
-    if {[$bterm getIoType] eq "INPUT" && !($own && [regexp {^(BUF|HB)} $master])} {
-      insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [get_ports $name]] \
+    set buffered [expr {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 1 \
+      && [string match BUF* [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]}]
+    if {[$bterm getIoType] eq "INPUT" && !$buffered} {
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [get_ports [$bterm getName]]] \
         -buffer_name port_buffer -net_name port_net
-      incr inputs
-    } elseif {[$bterm getIoType] eq "OUTPUT" && !($own && [regexp {^(BUF|INV)} $master])} {
-      insert_buffer -buffer_cell $buffer_cell -load_pins [get_ports $name] \
-        -buffer_name port_buffer -net_name port_net
-      incr outputs
+      incr added
+    } elseif {[$bterm getIoType] eq "OUTPUT" && !$buffered} {
+      lappend bare_outputs [$bterm getName]
     }
-    [[$block findBTerm $name] getNet] setDoNotTouch 1
+    $net setDoNotTouch 1
   }
-  puts "port buffers: $inputs inputs and $outputs outputs buffered"
+  puts "port buffers: $added inputs buffered, [llength $bare_outputs] outputs without a buffer of their own"
+  if {[llength $bare_outputs] > 0} {
+    puts "port buffers: bare outputs [lrange $bare_outputs 0 9]"
+  }
 }
 
 # Straps are kept as dicts of add_pdn_stripe options.

@@ -1,9 +1,8 @@
 # SPARE CELLS
 # A group holds what a metal-only fix of this logic needs. ASAP7 has no
 # multiplexer, so AO22 and AOI22 with an inverter stand in for one. Gate
-# inputs are tied low from the group's own tie cell. The tie-high cell
-# drives a net of its own with no load, which a fix taps, so that the fix
-# connects no cell that was unconnected before.
+# inputs are tied low from the group's own tie cell; the second tie cell
+# is left free for the fix.
 
 set spare_group_cells {
   nand  NAND2x1
@@ -152,11 +151,6 @@ proc spare_group {index x_um y_um clock_net} {
     }
     $inst setDoNotTouch 1
   }
-
-  # free tie-high net
-  set high [odb::dbNet_create $block spare_${index}_high]
-  [[dict get $cells tiehi] findITerm H] connect $high
-  $high setDoNotTouch 1
   foreach role {tiehi tielo} {
     [dict get $cells $role] setDoNotTouch 1
   }
