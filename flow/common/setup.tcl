@@ -83,7 +83,8 @@ proc save_stage {name} {
 # Every port that switches meets a buffer of its own. buffer_ports leaves
 # out the ports under case analysis, and repair can take a port buffer out
 # again, so each bare input gets one here and every port net is then kept
-# from repair. Clock ports are left to the tree.
+# from repair. Hold repair may size a port buffer into a delay cell. Clock
+# ports are left to the tree.
 proc keep_port_buffers {buffer_cell} {
   set block [ord::get_db_block]
   set clock_ports {}
@@ -100,7 +101,7 @@ proc keep_port_buffers {buffer_cell} {
       continue
     }
     set buffered [expr {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 1 \
-      && [string match BUF* [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]}]
+      && [regexp {^(BUF|HB)} [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]}]
     if {[$bterm getIoType] eq "INPUT" && !$buffered} {
       insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [get_ports [$bterm getName]]] \
         -buffer_name port_buffer -net_name port_net
