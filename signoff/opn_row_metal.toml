@@ -118,3 +118,15 @@ value = "cells_added"
 [[goal]]
 figure = "metal_nets_rerouted"
 value = "nets_rerouted"
+
+# TIMING FLOOR
+# Every sign-off slack keeps 5 ps of setup and of hold.
+[[goal]]
+figure = "setup_floor_ns"
+value = "setup_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_floor_ns"
+value = "hold_slack_ns"
+min = 0.005
