@@ -77,11 +77,6 @@ foreach chain $chains {
 }
 close $chain_report
 
-# PORT BUFFERS
-# After the stitch, so that every scan enable pin, the spare flops' too,
-# lies behind the scan_en buffer.
-keep_port_buffers $port_buffer $partition_ports
-
 # TIMED PLACEMENT
 global_placement -timing_driven -density $place_density
 
