@@ -152,3 +152,42 @@ sign-off command's help, with nothing run. Five faults held.
      - medium
      - CI runs lock, design, bench, coverage and mutants on the patched copy, and its early check.
      - ``make check`` (CI), targets ``check-function-metal`` and ``check-early-metal``
+
+Review of a plan for port-buffer rows
+-------------------------------------
+
+A plan to give each of the 7,360 north and south ports a top-level buffer,
+in cell rows along the strip's long edges, was reviewed by reading it against
+the statement of work, the plan and the release 1.1 project, with nothing
+run. Four faults held, and the plan was dropped. The partitions keep spanning
+the strip's height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R20
+     - The rows make the strip 100.71 um tall (120,296 um2), over the 118,700 um2 of the limits, and the partitions no longer span the strip's height, which the statement of work fixes.
+     - high
+     - Plan dropped. The north and south port items stay open as faults of the sign-off command.
+     - the row's floorplan checks, unchanged from release 1.1
+   * - R21
+     - The row's port_buffers item counted 7,410 bare ports, but only 7,360 lie on partition pins. About 50 west-edge ports (resets, scan and test controls, the register port and two AXI4-Stream control bits) drove logic with no buffer, so the pending reason was untrue for them.
+     - high
+     - Open. A row flow that buffers every switching west-edge port and keeps the buffers through placement, clock tree and routing was built, and its sign-off listed the 7,360 north and south ports alone in all three revisions. The rebuilt row's top tree then clocked partitions 4 and 6 about 15 ps earlier, and the second floorplan's setup fell to -23.9 ps, so that layout is not released and the pending reasons still count 7,410 ports.
+     - runs/2026-12-21-west-port-buffers.rst
+   * - R22
+     - A band buffer adds about 33 ps at SS to every row input, and the partition's hold pads come off only in whole cells, so the second floorplan's +0.4 ps on the north link flits would read about -33 ps. The ECO's 3% cannot resize a bus.
+     - high
+     - Not taken. The window between setup and hold on the row's inputs is worked on by the hold-fix recovery instead.
+     - the second floorplan's sign-off (runs/2026-12-21-hold-recovery.rst)
+   * - R23
+     - The row's core margin of one row at each edge removes the outermost band row, which leaves one north row for 396 buffers a partition.
+     - medium
+     - Not taken with the plan.
+     - none

@@ -1104,6 +1104,114 @@ buffers stay off the read data merge. The macro needs 50 ps of hold at every
 corner, about five buffers on each input. The macro figures come from a
 typical-only model and are estimates.
 
+Hold repair
+-----------
+
+Hold at FF is repaired inside the partition, and every hold cell costs its
+delay again at SS on the paths through it. ``make check-hold-cells`` counts
+the partition's hold-fix cells (the instances named ``hold*``) by the cause
+of the path they pad, and fails above 3,500. A cell that ends on a flop's
+scan input and starts at a flop is a scan cell. A cell whose fan-in starts at
+input ports alone is an input cell, counted by port class. Every other cell
+is internal.
+
+The scan segments are stitched by location after the first global placement,
+before the tree exists, so neighbouring flops often hang on different clock
+leaves. Once the tree is built, each segment keeps its flops, its ports and
+its inversion, but is ordered anew so that it runs through the flops of one
+leaf before it moves on. The leaves follow the segment's direction by the
+mean x of their flops. A link within a leaf sees about 1 ps of skew against
+37 ps of clock to QN at FF, and meets hold without a cell. Shift-mode hold is
+repaired in the clock-tree and route stages with the shift mode's constraints
+and the flow's hold margin of 6 ps (``hold_margin`` in
+``flow/opn_part/setup.tcl``), on top of the SDC's 8 ps of hold uncertainty.
+
+The library's delay cells (HB1xp67 to HB4xp67) serve hold repair alone, in
+LVT and SLVT. RVT costs the most setup for each picosecond of hold and is not
+used. The table comes from ``make report-delay-cells`` (input slew 20 ps,
+load 1.5 fF).
+
+=======  ====  =============  =============  =====  ==========  ================
+cell     Vt    FF delay (ps)  SS delay (ps)  SS/FF  area (um2)  FF delay per um2
+=======  ====  =============  =============  =====  ==========  ================
+BUFx2    RVT            17.7           31.6   1.78      0.0729               243
+BUFx2    LVT            14.6           24.6   1.69      0.0729               200
+BUFx2    SLVT           12.6           20.4   1.62      0.0729               173
+BUFx3    RVT            16.4           28.8   1.75      0.0875               188
+BUFx3    LVT            13.5           22.4   1.67      0.0875               154
+BUFx3    SLVT           11.7           18.6   1.59      0.0875               134
+BUFx4    RVT            22.0           39.1   1.78      0.1021               216
+BUFx4    LVT            18.5           30.3   1.64      0.1021               182
+BUFx4    SLVT           16.5           25.5   1.54      0.1021               162
+HB1xp67  RVT            21.0           40.0   1.90      0.0583               361
+HB1xp67  LVT            17.3           31.2   1.80      0.0583               297
+HB1xp67  SLVT           15.0           25.8   1.72      0.0583               257
+HB2xp67  RVT            29.9           58.2   1.95      0.0729               410
+HB2xp67  LVT            25.0           44.5   1.78      0.0729               343
+HB2xp67  SLVT           21.7           36.5   1.68      0.0729               298
+HB3xp67  RVT            39.0           78.4   2.01      0.0875               446
+HB3xp67  LVT            32.4           59.1   1.82      0.0875               371
+HB3xp67  SLVT           28.3           48.1   1.70      0.0875               324
+HB4xp67  RVT            49.0          100.5   2.05      0.1021               480
+HB4xp67  LVT            40.4           75.1   1.86      0.1021               396
+HB4xp67  SLVT           35.3           60.8   1.72      0.1021               346
+=======  ====  =============  =============  =====  ==========  ================
+
+SLVT costs the least setup for each picosecond of hold, and an SLVT delay
+cell costs only 0.05 to 0.1 more than an LVT buffer for twice the delay a
+cell, so the input pads behind the port buffers are SLVT delay cells. Each
+round gives a port that misses hold the smallest cell that covers its miss,
+so a pad overshoots by less than one step. The repair that follows picks among the
+LVT and SLVT buffers and delay cells.
+
+An input that a row pin drives takes a negative ``-min`` in
+``constraints/opn_part.sdc``, so that the partition pads it for the row,
+where the 5% derates act on the whole clock path to the partition's registers
+but not on the reference of the row's port delays. Each margin is the class's
+need in flat timing of the row at FF on release 1.1 (its margin then less its
+flat slack) plus a reserve of 20 ps.
+
+==================  ===========  ==================  =========  ===========  =====================
+input class         margin 1.1   flat hold, FF, 1.1  need       margin 1.2   row sign-off hold, FF
+==================  ===========  ==================  =========  ===========  =====================
+nlink_out_credit    46           21.4                24.6       45           +2.2
+slink_out_credit    54           20.5                33.5       54           +5.1
+nlink_in_flit       52           30.3                21.7       42           +0.4
+slink_in_flit       48           26.8                21.2       41           +2.0
+nlink_in_valid      44           25.2                18.8       39           +7.3
+slink_in_valid      51           34.8                16.2       36           +2.1
+inj_data            43           19.9                23.1       43           +1.9
+inj_valid           41           21.4                19.6       40           +3.4
+ej_ready            50           33.2                16.8       37           +8.7
+scan inputs         50           60.7                -10.7      10           +14.7
+neighbour inputs    50           104 to 140          below 0    0            +25.2 to +75.2
+==================  ===========  ==================  =========  ===========  =====================
+
+All figures are in ps. The reserve was meant as the sign-off floor of 5 ps,
+the 12 ps by which the row's sign-off on the partition's views had read
+these inputs worse than flat timing in release 1.1, and 3 ps for the spread
+of a new layout. On the release 1.2 layout the sign-off reads them 17 ps
+worse than flat timing, because its delay of the top tree to the partition
+pins at FF is longer than flat timing's on the same parasitics, so the floor
+is missed by up to 4.6 ps.
+
+The inputs from a neighbour partition and from the top's west registers (the
+east and west links and the configuration and status chains) take no margin.
+Flat timing at FF read 104 to 140 ps of hold slack on them with 50 ps of
+margin, because the neighbour's clock to output and port buffers come before
+any change, while the partition's own hold repair then padded them for the
+full 50 ps. The scan inputs keep 10 ps, since partition 0's come straight
+from the row's scan inputs (61 ps of flat slack with 50 ps of margin).
+
+The top tree's eight partition pins spread by up to 17 ps at FF in
+sign-off, the odd partitions latest, because their head lies a slot of wire
+farther from the trunk and the buffer that stands in for that wire on the
+even side speeds up more from SS to FF than the wire does. That spread comes
+off the hold of the latest partition and off the setup of the earliest, and
+on the north link flits the window between the second floorplan's setup
+(+8.8 ps) and hold (+0.4 ps) leaves no room to move the reserve. Attempts to
+move it are recorded in runs/2026-12-21-hold-recovery.rst.
+
 ECO revision
 ============
 
