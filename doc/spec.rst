@@ -902,6 +902,9 @@ The routed utilization must lie within 2 points of 52%, because the growth is
 known to about 5% (1.34 on the build that set it, 1.28 on the routed
 partition of release 1.0), which is 200 um2 or 1.5 points of the 13,234 um2
 core, and the rounding to whole rows and width steps adds at most 0.3 points.
+The hold recovery of release 1.2 took the routed cells to 3,629 um2, a growth
+of 1.19, and the routed utilization to 49.1%, below that band. The outline
+stays as fixed at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -1241,10 +1244,10 @@ partition alone sees. The partition therefore times its north and south link
 inputs and its inject inputs 50 ps later than their budgets, with a hold
 margin for each row interface, so that the base layout already meets the
 revision's budgets at the row and the partition needs no ECO. The revision
-then changes only the top: on the base with spare cells it moved the pins,
-resized 94 cells and added one on the AXI4-Stream paths (1.80% of the
-top's 5,278 placed cells by the sign-off command's count), and rerouted
-their nets.
+then changes only the top: on the release 1.2 base it moved the pins,
+resized 103 cells and added and moved one on the AXI4-Stream paths (1.95%
+of the top's 5,383 placed cells by the sign-off command's count), and
+rerouted their nets.
 
 Spare cells
 ===========

@@ -348,3 +348,63 @@ its wires in red) by ``make metal-row-image``. The files under
      - 0 (sign-off)
      - as above
      - README (Targets and results)
+   * - release 1.2 trial: hold margins from flat timing plus 20 ps, scan reorder, delay cells (the released flow)
+     - both
+     - partition, row and second floorplan routed; sign-off slack only
+     - +18.2 partition, +11.2 row, +8.8 second floorplan
+     - 0
+     - +10.0, +0.4, +0.9
+     - 0
+     - n/a
+     - partition 3,123 hold-fix cells
+     - 2026-12-21-hold-recovery.rst
+   * - release 1.2 trial: margins +5 to +8, hold repair of misses only
+     - both
+     - as above
+     - +15.3, +17.2, +5.6
+     - 0
+     - +6.2, -7.0, -6.5
+     - 0
+     - n/a
+     - 2,900 hold-fix cells
+     - 2026-12-21-hold-recovery.rst
+   * - release 1.2 trial: pads at the registers for readies and credits
+     - both
+     - as above
+     - +10.4, +9.2, +3.1
+     - 0
+     - +7.1, -10.3, -9.7
+     - 0
+     - n/a
+     - 3,201 hold-fix cells
+     - 2026-12-21-hold-recovery.rst
+   * - release 1.2 trial: lighter match buffer in the top tree, on the previous partition
+     - row
+     - as above
+     - -3.5 row, -9.4 second floorplan
+     - n/a
+     - -1.5, -1.1
+     - 0
+     - n/a
+     - n/a
+     - 2026-12-21-hold-recovery.rst
+   * - release 1.2 trial: west-edge port buffers and spare tie nets, on the released partition flow
+     - both
+     - as above
+     - +15.8, -3.4, -23.9
+     - n/a
+     - +9.8, +5.2, +3.8
+     - 0
+     - n/a
+     - 3,115 hold-fix cells
+     - 2026-12-21-west-port-buffers.rst
+   * - release 1.2: make -k -j 3 signoff, clean checkout of commit 4ae5e6e
+     - both
+     - every layout and revision to GDS and views, four whole sign-off runs: opn_part PASS, the row's three revisions OPEN
+     - +18.2, +11.2, +8.8, +8.8
+     - 0
+     - +10.0, +0.4, +0.9, +0.8
+     - 0
+     - 0 (sign-off); partition 113 of 140 windows with 15 further draws
+     - partition 21,481 placed, 3,628.8 um2
+     - README (Targets and results)

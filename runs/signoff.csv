@@ -5,80 +5,88 @@ opn_part,bench_link_rate_pct,100
 opn_part,bench_match_rate_pct,100
 opn_part,bench_pair_latency_cycles,6
 opn_part,bench_single_latency_cycles,6
-opn_part,cell_area_um2,3892.58
+opn_part,cell_area_um2,3628.76
 opn_part,core_area_um2,13234
 opn_part,die_area_um2,13306.3
 opn_part,excepted_endpoints,8
 opn_part,exceptions,5
-opn_part,hold_slack_ns,0.007579
+opn_part,hold_floor_ns,0.010007
+opn_part,hold_slack_ns,0.010007
 opn_part,max_delays_ns,0.2
 opn_part,period_ns,0.937
-opn_part,power_mw,23.274
-opn_part,setup_slack_ns,0.013857
+opn_part,power_mw,23.1809
+opn_part,setup_floor_ns,0.018164
+opn_part,setup_slack_ns,0.018164
 opn_part,synth_cells,14334
 opn_part,timed_endpoints,26428
-opn_part,wire_length_um,231123
+opn_part,wire_length_um,239414
 opn_row,bench_cycles,2745
 opn_row,bench_link_rate_depth3_pct,100
 opn_row,bench_link_rate_pct,100
 opn_row,bench_match_rate_pct,100
 opn_row,bench_pair_latency_cycles,6
 opn_row,bench_single_latency_cycles,6
-opn_row,cell_area_um2,848.585
+opn_row,cell_area_um2,855.073
 opn_row,core_area_um2,118039
 opn_row,die_area_um2,118684
 opn_row,excepted_endpoints,298
 opn_row,exceptions,12
-opn_row,hold_slack_ns,0.007888
+opn_row,hold_floor_ns,0.00043
+opn_row,hold_slack_ns,0.00043
 opn_row,max_delays_ns,17.811
 opn_row,period_ns,0.937
-opn_row,power_mw,187.458
-opn_row,setup_slack_ns,0.019759
+opn_row,power_mw,186.705
+opn_row,setup_floor_ns,0.011214
+opn_row,setup_slack_ns,0.011214
 opn_row,synth_cells,3562
 opn_row,timed_endpoints,23601
-opn_row,wire_length_um,46743.4
+opn_row,wire_length_um,46774.5
 opn_row_eco,bench_cycles,2745
 opn_row_eco,bench_link_rate_depth3_pct,100
 opn_row_eco,bench_link_rate_pct,100
 opn_row_eco,bench_match_rate_pct,100
 opn_row_eco,bench_pair_latency_cycles,6
 opn_row_eco,bench_single_latency_cycles,6
-opn_row_eco,cell_area_um2,848.658
+opn_row_eco,cell_area_um2,855.102
 opn_row_eco,core_area_um2,118039
 opn_row_eco,die_area_um2,118684
-opn_row_eco,eco_added_pct,0.018943
-opn_row_eco,eco_changed_pct,1.79958
-opn_row_eco,eco_moved_pct,0
-opn_row_eco,eco_resized_pct,1.78064
+opn_row_eco,eco_added_pct,0.018577
+opn_row_eco,eco_changed_pct,1.95059
+opn_row_eco,eco_moved_pct,0.018577
+opn_row_eco,eco_resized_pct,1.91343
 opn_row_eco,excepted_endpoints,298
 opn_row_eco,exceptions,12
-opn_row_eco,hold_slack_ns,0.008252
+opn_row_eco,hold_floor_ns,0.000861
+opn_row_eco,hold_slack_ns,0.000861
 opn_row_eco,max_delays_ns,17.811
 opn_row_eco,period_ns,0.937
-opn_row_eco,power_mw,187.462
-opn_row_eco,setup_slack_ns,0.000424
+opn_row_eco,power_mw,186.709
+opn_row_eco,setup_floor_ns,0.008827
+opn_row_eco,setup_slack_ns,0.008827
 opn_row_eco,synth_cells,3562
 opn_row_eco,timed_endpoints,23601
-opn_row_eco,wire_length_um,57699.1
+opn_row_eco,wire_length_um,57762.6
 opn_row_metal,bench_cycles,2745
 opn_row_metal,bench_link_rate_depth3_pct,100
 opn_row_metal,bench_link_rate_pct,100
 opn_row_metal,bench_match_rate_pct,100
 opn_row_metal,bench_pair_latency_cycles,6
 opn_row_metal,bench_single_latency_cycles,6
-opn_row_metal,cell_area_um2,848.658
+opn_row_metal,cell_area_um2,855.102
 opn_row_metal,core_area_um2,118039
 opn_row_metal,die_area_um2,118684
 opn_row_metal,excepted_endpoints,298
 opn_row_metal,exceptions,12
-opn_row_metal,hold_slack_ns,0.008251
+opn_row_metal,hold_floor_ns,0.00084
+opn_row_metal,hold_slack_ns,0.00084
 opn_row_metal,max_delays_ns,17.811
 opn_row_metal,metal_cells_changed,0
 opn_row_metal,metal_cells_connected,3
 opn_row_metal,metal_nets_rerouted,40
 opn_row_metal,period_ns,0.937
-opn_row_metal,power_mw,187.463
-opn_row_metal,setup_slack_ns,0.000285
+opn_row_metal,power_mw,186.71
+opn_row_metal,setup_floor_ns,0.008779
+opn_row_metal,setup_slack_ns,0.008779
 opn_row_metal,synth_cells,3592
 opn_row_metal,timed_endpoints,23603
-opn_row_metal,wire_length_um,58404.2
+opn_row_metal,wire_length_um,58475.2
