@@ -405,6 +405,16 @@ its wires in red) by ``make metal-row-image``. The files under
      - 0
      - +10.0, +0.4, +0.9, +0.8
      - 0
-     - 0 (sign-off); partition 113 of 140 windows with 15 further draws
+     - 0 (sign-off); partition 117 of 140 windows with 18 further draws
      - partition 21,481 placed, 3,628.8 um2
      - README (Targets and results)
+   * - release 1.2: further DRC draws of the partition (18 seeds from 2 to 19), on the GDS of commit 4ae5e6e's clean checkout
+     - partition
+     - sign-off DRC only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in every draw; 117 of 140 windows checked
+     - n/a
+     - README (Closed and open)

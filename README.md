@@ -52,7 +52,7 @@ runs/2026-12-21-hold-recovery.rst and runs/2026-12-21-west-port-buffers.rst.
 | skew across the block | at most 100 ps | in the row's figure | 51.5 ps at SS, 40.5 ps at FF over every register and SRAM clock pin (flat) | 51.5 ps at SS, 40.1 ps at FF (flat) | 51.5 ps at SS, 40.0 ps at FF (flat) |
 | static IR drop | 1% per level | 0.45% (sign-off, estimate: typical-only SRAM model) | 0.69% (sign-off, estimate) | 0.69% (sign-off, estimate) | 0.69% (sign-off, estimate) |
 | power (sign-off, TT, sustained workload) | none | 23.18 mW: logic 3.15 mW (clock 1.00, sequential 1.27, combinational 0.88), SRAMs 20.03 mW | 186.70 mW: the top's logic 1.26 mW (clock 0.82, sequential 0.40, combinational 0.03) and eight partitions at 23.18 mW, so 26.5 mW of logic and 160.2 mW of SRAMs | 186.71 mW, the same split | 186.71 mW, the same split |
-| DRC, LVS | clean | pass (sign-off); DRC clean on 113 of 140 windows over the sign-off draw and 15 more (`make drc-draws`) | pass (sign-off); DRC clean on 240 of 1,200 windows (the sign-off draw), 73 of the 240 in the west region, channels and east region | pass (sign-off, 240 windows) | pass (sign-off, 240 windows) |
+| DRC, LVS | clean | pass (sign-off); DRC clean on 117 of 140 windows over the sign-off draw and 18 more (`make drc-draws`) | pass (sign-off); DRC clean on 240 of 1,200 windows (the sign-off draw), 73 of the 240 in the west region, channels and east region | pass (sign-off, 240 windows) | pass (sign-off, 240 windows) |
 | cells | about 205,000 placed; 24,000 and 12,500 (estimates) | 14,334 synthesized; 21,481 placed, 260 of them spare | 3,562 synthesized; 5,382 placed of its own, 120 spare; the row places 177,230, 86% of the estimate of 205,000, since the hold recovery took 3,061 cells out of each partition | 1 added, 103 resized and 1 moved of 5,383 top cells, 459 nets rerouted (sign-off figures) | no cell resized, moved or removed (sign-off `frozen`, `base_layers`); 3 spare tie-high cells newly connected count as added |
 | revision's own targets | AXI4-Stream pins on the north edge within 60 um of the west end; at most 3% of cells changed; metal only | n/a | west edge | 1.95% of the top's cells changed (sign-off goal, at most 3%); AXI4-Stream pins on the north edge (`make check-revision`) | masks M1 to M5 and V1 to V4 changed, V5 and above unchanged (sign-off `frozen` layers, 17 of 17, and `make metal-row`); 40 nets rerouted |
 | equivalence with the RTL | proved | sign-off equiv and rtl pass | sign-off equiv and rtl pass | `make equiv-row-eco` (partitions as boxes); sign-off equiv and rtl pass | `make equiv-row-metal` against the patched RTL (the unchanged netlist fails it); sign-off equiv and rtl pass |
@@ -131,11 +131,11 @@ the row is **not signed off**):
   spec: the outline was fixed at RTL freeze, and the hold recovery took out
   264 um2 of cells. `make check-outline` fails on it.
 - DRC is judged on a draw of 10 um windows weighted toward dense wiring.
-  Over the sign-off draw and 15 further
-  `--seed` draws of the partition (seeds 2 to 16, on the same GDS in a
-  second checkout), every window checked is clean, but 27 of the
+  Over the sign-off draw and 18 further
+  `--seed` draws of the partition (seeds 2 to 19, on the same GDS in a
+  second checkout), every window checked is clean, but 23 of the
   partition's 140 windows are unchecked, mostly over the SRAMs where little
-  wiring draws them; the count estimates over 100 more draws for them. At
+  wiring draws them; the count estimates about 140 more draws for them. At
   the row only the sign-off draw ran on this layout: 240 of 1,200 windows,
   73 of the 240 in the west region, channels and east region. About 34
   further row draws of half an hour each would be needed, and none ran in
