@@ -167,9 +167,8 @@ patched copy (lock, design, testbench, coverage and mutants), the
 partition's flow from synthesis through global placement with its
 floorplan and scan check, equivalence of the placed and stitched partition
 netlist with the RTL, and the early constraint check of every level and
-revision, side by side. A clean clone of commit 94c697a ran it with an
-empty HOME in 12 minutes on an idle build machine (28 minutes while other
-work loaded it). Other targets:
+revision, side by side. A clean clone of commit 3444c0b ran it with an
+empty HOME in 14 minutes (815 s). Other targets:
 
 | target | what it does |
 |---|---|
