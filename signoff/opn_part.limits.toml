@@ -32,7 +32,9 @@ period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
 
 # OUTLINE
-# 133.92 x 99.36 um: the partition at 52% utilization, fixed at RTL freeze
+# the partition at 52% utilization of its routed cells and macros; the
+# ceiling is about the die at which release 1.2's 6,501 um2 of them fill
+# 50% of the core, the lower edge of the band
 [[goal]]
 figure = "die_area_um2"
-max = 13310
+max = 13000

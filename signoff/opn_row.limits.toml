@@ -80,7 +80,9 @@ figure = "bench_match_rate_pct"
 min = 100
 
 # OUTLINE
-# 1,194.48 x 99.36 um: the 12:1 strip of eight partitions at 52% utilization, fixed at RTL freeze
+# the 12:1 strip of eight partitions at 52% utilization; the ceiling
+# follows from the partition's, with the west region, seven channels and
+# east region beside them
 [[goal]]
 figure = "die_area_um2"
-max = 118700
+max = 116400
