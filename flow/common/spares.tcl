@@ -1,8 +1,8 @@
 # SPARE CELLS
 # A group holds what a metal-only fix of this logic needs. ASAP7 has no
 # multiplexer, so AO22 and AOI22 with an inverter stand in for one. Gate
-# inputs are tied low from the group's own tie cell; the second tie cell
-# is left free for the fix.
+# inputs are tied low from the group's own tie cell; the tie-high cell
+# drives a net of its own with no load, for the fix.
 
 set spare_group_cells {
   nand  NAND2x1
@@ -154,6 +154,12 @@ proc spare_group {index x_um y_um clock_net} {
   foreach role {tiehi tielo} {
     [dict get $cells $role] setDoNotTouch 1
   }
+
+  # The free tie-high cell's output gets its net now, with no load, so a
+  # metal fix only taps it and adds no connected cell.
+  set high [odb::dbNet_create $block spare_${index}_high]
+  [[dict get $cells tiehi] findITerm H] connect $high
+  $high setDoNotTouch 1
 
   # scan flop: D tied low, clocked from its region's tree
   set flop [dict get $cells flop]
