@@ -151,15 +151,14 @@ proc spare_group {index x_um y_um clock_net} {
     }
     $inst setDoNotTouch 1
   }
-  foreach role {tiehi tielo} {
-    [dict get $cells $role] setDoNotTouch 1
-  }
-
   # The free tie-high cell's output gets its net now, with no load, so a
   # metal fix only taps it and adds no connected cell.
   set high [odb::dbNet_create $block spare_${index}_high]
   [[dict get $cells tiehi] findITerm H] connect $high
   $high setDoNotTouch 1
+  foreach role {tiehi tielo} {
+    [dict get $cells $role] setDoNotTouch 1
+  }
 
   # scan flop: D tied low, clocked from its region's tree
   set flop [dict get $cells flop]
