@@ -30,3 +30,13 @@ proc tool_routed_repair {rules setup_margin hold_margin} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $rules]
 }
+
+# Keeps the named nets to a range of routing layers in both routers.
+proc tool_net_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
+
+# Nets that the detailed router takes first and that give way last.
+proc tool_route_first {nets} {
+  return [list -first_nets $nets]
+}
