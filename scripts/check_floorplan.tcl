@@ -53,7 +53,7 @@ proc pin_side {bterm} {
   if {[$box yMin] == [$die yMin]} { return south }
   if {[$box xMin] == [$die xMin]} { return west }
   if {[$box xMax] == [$die xMax]} { return east }
-  return none
+  return inside
 }
 
 proc pin_layer {bterm} {
@@ -219,7 +219,7 @@ proc check_partition {} {
   set side_rules {
     inj_* north nlink_* north ej_* south slink_* south
     wlink_* west cfg_in_* west stat_out_* west scan_east_in* west scan_west_out* west
-    clk west rst_n west scan_en west test_mode west
+    clk inside rst_n west scan_en west test_mode west
     elink_* east cfg_out_* east stat_in_* east scan_east_out* east scan_west_in* east
     rst_n_out east scan_en_out east test_mode_out east
   }
@@ -247,6 +247,10 @@ proc check_partition {} {
         lappend wrong "$name on $layer"
       }
       dict set side_y $name [[pin_box $bterm] yCenter]
+    } elseif {$side eq "inside"} {
+      if {$layer ne "M5"} {
+        lappend wrong "$name on $layer"
+      }
     } else {
       set x [[pin_box $bterm] xCenter]
       set over_macro 0
@@ -262,8 +266,11 @@ proc check_partition {} {
   }
   result pin_sides [expr {[llength $wrong] == 0}] "[llength $wrong] misplaced [lrange $wrong 0 4]"
 
+  # The clock pin stands within a strap gap of the centre.
+  set clock_x [um [[pin_box [$block findBTerm clk]] xCenter]]
   set clock_y [um [[pin_box [$block findBTerm clk]] yCenter]]
-  result clock_pin [expr {abs($clock_y - $height / 2) < 1.0}] [format "clk at y %.3f, middle %.3f" $clock_y [expr {$height / 2}]]
+  result clock_pin [expr {abs($clock_x - $width / 2) < 2.7 && abs($clock_y - $height / 2) < 1.4}] \
+    [format "clk at %.3f %.3f, centre %.3f %.3f" $clock_x $clock_y [expr {$width / 2}] [expr {$height / 2}]]
 
   # Abutting copies need each east pin level with the west pin it meets.
   set mirror {

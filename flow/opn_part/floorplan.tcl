@@ -165,11 +165,49 @@ foreach west [bus scan_west_out 8] east [bus scan_west_in 8] {
   lappend pairs [list $west $east]
 }
 
-# The clock pin takes the middle of the west edge; the pairs fill the upper
-# half, above the macros.
+# The pairs fill the upper half, above the macros.
 set middle [lindex [free_tracks M4 y [expr {$height / 2 - 0.5}] [expr {$height / 2 + 0.5}] {}] 0]
-place_pin -pin_name clk -layer M4 -location [list 0 $middle] -force_to_die_boundary
 place_side_pairs $pairs M4 [expr {$middle + 0.4}] [expr {$height - 0.5}] {}
+
+# CLOCK PIN
+# The row's tree lands on the pin from M6 by a via, so the pin takes the
+# M5 track nearest the centre that is clear of the M5 straps by the
+# opening, at the middle of the gap between two of the row's M6 straps.
+lassign $clock_pin_size pin_width pin_height
+lassign $clock_opening opening_x opening_y
+set clock_x ""
+foreach track [free_tracks M5 x 0.0 $width [strap_intervals $m5_strap 0.0 $width $opening_x]] {
+  if {$clock_x eq "" || abs($track - $width / 2) < abs($clock_x - $width / 2)} {
+    set clock_x $track
+  }
+}
+set m6_gap_start [expr {[dict get $m6_strap offset] + 2 * [dict get $m6_strap width] + [dict get $m6_strap spacing]}]
+set m6_gap [expr {[dict get $m6_strap pitch] - 2 * [dict get $m6_strap width] - [dict get $m6_strap spacing]}]
+set gap_index [expr {round(($height / 2 - $m6_gap_start - $m6_gap / 2) / [dict get $m6_strap pitch])}]
+set clock_y [expr {$m6_gap_start + $gap_index * [dict get $m6_strap pitch] + $m6_gap / 2}]
+set clock_y [expr {round($clock_y / 0.004) * 0.004}]
+place_pin -pin_name clk -layer M5 -location [list $clock_x $clock_y] -pin_size $clock_pin_size
+puts [format "floorplan: clock pin at %.3f %.3f on M5, centre %.3f %.3f" $clock_x $clock_y [expr {$width / 2}] [expr {$height / 2}]]
+
+# The opening keeps the partition's own M5 wires off the pin's neighbours
+# and ends; the abstract leaves the same box open.
+set pin_box [list [expr {$clock_x - $pin_width / 2}] [expr {$clock_y - $pin_height / 2}] \
+  [expr {$clock_x + $pin_width / 2}] [expr {$clock_y + $pin_height / 2}]]
+lassign $pin_box pin_x0 pin_y0 pin_x1 pin_y1
+set open_x0 [expr {$clock_x - $opening_x}]
+set open_x1 [expr {$clock_x + $opening_x}]
+set open_y0 [expr {$clock_y - $opening_y}]
+set open_y1 [expr {$clock_y + $opening_y}]
+set m5 [[$block getTech] findLayer M5]
+foreach box [list \
+    [list $open_x0 $open_y0 [expr {$pin_x0 - 0.012}] $open_y1] \
+    [list [expr {$pin_x1 + 0.012}] $open_y0 $open_x1 $open_y1] \
+    [list [expr {$pin_x0 - 0.012}] $open_y0 [expr {$pin_x1 + 0.012}] [expr {$pin_y0 - 0.048}]] \
+    [list [expr {$pin_x0 - 0.012}] [expr {$pin_y1 + 0.048}] [expr {$pin_x1 + 0.012}] $open_y1]] {
+  lassign $box x0 y0 x1 y1
+  odb::dbObstruction_create $block $m5 [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+}
 
 # SCAN FLOPS
 scan_swap

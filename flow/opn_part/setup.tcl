@@ -9,7 +9,7 @@ set core_margin 0.27                      ;# one row on north and south keeps th
 set target_utilization 0.52               ;# cells, taps and macros over the core
 # The clock tree, hold buffers, port buffers, repair and taps add to the
 # scan netlist's cell area; the outline is sized for the routed area.
-set cell_growth 1.34                      ;# routed cells and taps over the scan netlist's cells, measured
+set cell_growth 1.21                      ;# routed cells and taps over the scan netlist's cells, release 1.2 (3,692.2 over 3,055.9 um2)
 set width_step 0.432                      ;# common multiple of the site and M3 to M5 pitches
 
 # MACROS
@@ -105,6 +105,12 @@ set port_buffer BUFx2_ASAP7_75t_R
 # At 0.2 um a south pin over the macros beside a strap had no way out of
 # its gcell in global routing.
 set pin_keepout 0.3                       ;# clearance from straps on the pin layer
+
+# CLOCK PIN
+# At the centre, on M5 between two straps, with no other M5 wire of the
+# partition in the opening around it (x and y half sizes).
+set clock_pin_size {0.024 0.540}
+set clock_opening {0.5 1.0}
 
 # CONSTRAINTS
 set async_ports {rst_n rst_n_out}       ;# bounded by set_max_delay alone
