@@ -29,9 +29,9 @@ PIN_ORDER_DIR ?= doc/pins
 CHECK_XSIM_NETLISTS ?= build/opn_part/synth/opn_part.v build/opn_row/synth/opn_row.v
 
 .PHONY: own-checks check-scan check-scan-part check-scan-row check-scan-part-verilator check-xsim check-xsim-rtl check-xsim-netlist \
-  check-vt check-outline check-flat check-revision pin-orders own-checks-eco own-checks-metal check-hold-cells report-delay-cells
+  check-vt check-outline check-flat check-tree check-revision pin-orders own-checks-eco own-checks-metal check-hold-cells report-delay-cells
 
-own-checks: check-scan check-xsim check-vt check-outline check-flat check-hold-cells
+own-checks: check-scan check-xsim check-vt check-outline check-flat check-tree check-hold-cells
 
 # The same checks on the ECO revision's row, with its own constraints, and
 # the revision's targets against the base.
@@ -40,7 +40,7 @@ ECO_CHECK_SETTINGS = CHECKS_DIR=$(CHECKS_DIR)/eco CHECK_ROW_NETLIST=build/opn_ro
   CHECK_ROW_SDC=eco/opn_row.sdc CHECK_XSIM_NETLISTS="build/opn_part/synth/opn_part.v build/opn_row_eco/final/opn_row.v"
 
 own-checks-eco: check-revision
-	$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) check-scan-row check-xsim-netlist check-vt check-outline check-flat
+	$(MAKE) --no-print-directory $(ECO_CHECK_SETTINGS) check-scan-row check-xsim-netlist check-vt check-outline check-flat check-tree
 
 # The same checks on the metal revision, at the second floorplan's
 # constraints.
@@ -49,7 +49,7 @@ METAL_CHECK_SETTINGS = CHECKS_DIR=$(CHECKS_DIR)/metal CHECK_ROW_NETLIST=build/op
   CHECK_ROW_SDC=eco/opn_row.sdc CHECK_XSIM_NETLISTS="build/opn_part/synth/opn_part.v build/opn_row_metal/final/opn_row.v"
 
 own-checks-metal:
-	$(MAKE) --no-print-directory $(METAL_CHECK_SETTINGS) check-scan-row check-xsim-netlist check-vt check-outline check-flat
+	$(MAKE) --no-print-directory $(METAL_CHECK_SETTINGS) check-scan-row check-xsim-netlist check-vt check-outline check-flat check-tree
 
 # SCAN SHIFT
 # Four-state runs of both levels, and a two-state run of the partition in
@@ -143,6 +143,12 @@ check-flat-%:
 	  $(CHECK_STA) -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
 	  > $(CHECKS_DIR)/flat/$*.log 2>&1; status=$$?; grep "^PASS\|^FAIL\|^INFO\|^Error" $(CHECKS_DIR)/flat/$*.log; exit $$status
 
+# TOP CLOCK TREE
+# Balance, transitions and skew of the row's tree, read from the functional
+# flat timing reports at SS and FF.
+check-tree: check-flat-func_ss check-flat-func_ff
+	$(CHECK_PYTHON) scripts/clock_tree.py $(CHECKS_DIR)/flat
+
 # REVISION BUDGETS
 # Flat timing at SS with the second floorplan's budgets (mesh links 55%,
 # inject inputs 48%), reported for the credit, link and inject inputs. The
@@ -166,7 +172,8 @@ report-revision-budgets:
 # partition moved 5 um east, a partition DEF with one hold cell made a NAND
 # gate, flat timing without the row's parasitics or
 # without those of one partition output net, a row whose clock net to
-# partitions 6 and 7 carries 200 fF more than its wire, and a revision
+# partitions 6 and 7 carries 200 fF more than its wire, tree reports with
+# partition 7's clock pin 6 ps late at SS, and a revision
 # DEF with one AXI4-Stream pin moved to x = 80 um.
 BAD_DIR = $(CHECKS_DIR)/bad
 
@@ -179,7 +186,7 @@ define expect_failure
 endef
 
 .PHONY: own-checks-bad report-revision-budgets
-own-checks-bad:
+own-checks-bad: check-flat-func_ss check-flat-func_ff
 	@rm -rf $(BAD_DIR) && mkdir -p $(BAD_DIR)
 	sed '0,/\.SI(/s/\.SI([^)]*)/.SI(scan_en)/' $(CHECK_PART_NETLIST) > $(BAD_DIR)/opn_part_scan.v
 	$(call expect_failure,$(CHECK_PYTHON) scripts/scan_shift.py --level opn_part --netlist $(BAD_DIR)/opn_part_scan.v --work $(BAD_DIR)/scan --simulator $(SCAN_SIMULATOR),scan)
@@ -201,6 +208,9 @@ own-checks-bad:
 	perl -0777 -pe '($$id) = /^\*(\d+) ej_valid\[0\]$$/m or die; s/^\*D_NET \*$$id .*?^\*END\n//ms or die' \
 	  $(CHECK_PART_SPEF) > $(BAD_DIR)/opn_part_net.spef
 	$(call expect_failure,$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-flat-func_ss CHECKS_DIR=$(BAD_DIR)/parasitics CHECK_PART_SPEF=$(BAD_DIR)/opn_part_net.spef,parasitics)
+	mkdir -p $(BAD_DIR)/tree && cp $(CHECKS_DIR)/flat/func_*_tree.rpt $(CHECKS_DIR)/flat/func_*_skew.rpt $(BAD_DIR)/tree
+	perl -pi -e 's/^(partition g_part\[7\]\S* pin \S+ arrival )(-?[\d.]+)/$$1.($$2 + 6)/e' $(BAD_DIR)/tree/func_ss_tree.rpt
+	$(call expect_failure,$(CHECK_PYTHON) scripts/clock_tree.py $(BAD_DIR)/tree,tree)
 	perl -0777 -pe 's/(- s_axis_tdata\[0\] \+ NET .*?\+ (?:FIXED|PLACED) \( )-?\d+/$${1}80000/s' $(CHECK_ECO_DEF) \
 	  > $(BAD_DIR)/opn_row_eco_axis.def
 	$(call expect_failure,$(CHECK_PYTHON) scripts/check_revision.py --base $(CHECK_ECO_BASE_DEF) --revision $(BAD_DIR)/opn_row_eco_axis.def,revision)

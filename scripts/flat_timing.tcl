@@ -283,6 +283,50 @@ foreach pin $macro_pins {
 }
 close $handle
 
+# TOP TREE
+# Rising-edge arrival and transition at each partition's clock input (the
+# cells inside the partition on its clock port's net) and at the input of
+# every cell of the top's tree, still with the derates off, for the tree's
+# own check.
+proc rise_slew {pin} {
+  return [get_property $pin slew_max_rise]
+}
+if {$mode eq "func"} {
+  set tree_file [open [file rootname $report]_tree.rpt w]
+  foreach inst [lsort -dictionary [lmap cell $partitions {get_full_name $cell}]] {
+    set loads [get_pins -quiet -of_objects [get_nets -quiet $inst/clk] -filter "direction == input"]
+    set loads [lsearch -all -inline -not -exact [lmap pin $loads {get_full_name $pin}] $inst/clk]
+    if {[llength $loads] == 0} {
+      fail "tree: no cell on the clock input of $inst"
+      continue
+    }
+    foreach name $loads {
+      set pin [get_pins $name]
+      set arrival [rise_arrival $pin clk]
+      if {$arrival eq ""} {
+        fail "tree: no clock at $name"
+        continue
+      }
+      puts $tree_file [format "partition %s pin %s arrival %.2f transition %.2f" $inst $name $arrival [rise_slew $pin]]
+    }
+  }
+  set tree_cells [get_cells -quiet {clk_trunk_* clk_root_* clk_repeater_* clk_node_* clk_leaf_* clk_balance_* clk_tap_repeater_* clk_top_tap clk_dummy_tap}]
+  if {[llength $tree_cells] == 0} {
+    fail "tree: no cells of the top's tree"
+  }
+  foreach cell $tree_cells {
+    set pin [get_pins [get_full_name $cell]/A]
+    set arrival [rise_arrival $pin clk]
+    if {$arrival eq ""} {
+      fail "tree: no clock at [get_full_name $pin]"
+      continue
+    }
+    puts $tree_file [format "cell %s pin %s arrival %.2f transition %.2f" [get_full_name $cell] [get_full_name $pin] \
+      $arrival [rise_slew $pin]]
+  }
+  close $tree_file
+}
+
 # The slack checks below need the SDC's derates again.
 read_sdc $row_sdc
 if {[info exists ::env(FLAT_EXTRA_TCL)] && $::env(FLAT_EXTRA_TCL) ne ""} {

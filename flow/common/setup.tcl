@@ -68,6 +68,10 @@ proc tool_repair_design_options {} {
   return {}
 }
 proc tool_routed_repair {rules setup_margin hold_margin} {}
+proc tool_net_layers {nets layers} {}
+proc tool_route_first {nets} {
+  return {}
+}
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
 }

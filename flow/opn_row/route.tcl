@@ -12,6 +12,24 @@ set_wire_rc -clock -layers $clock_estimate_layers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
+# TREE NETS
+# The top's clock tree is routed ahead of the signal nets, its nets
+# between channels on their own layers, so each build draws the same wires.
+set tree_file [open $results_dir/tree_nets.txt]
+set tree_nets {}
+set layered_nets {}
+foreach line [split [string trim [read $tree_file]] \n] {
+  lassign $line name layers
+  lappend tree_nets $name
+  if {$layers ne "-"} {
+    dict lappend layered_nets $layers $name
+  }
+}
+close $tree_file
+dict for {layers names} $layered_nets {
+  tool_net_layers $names $layers
+}
+
 # GLOBAL ROUTE
 # No overflow is accepted here: a congested global route only gets worse
 # in detailed routing.
@@ -42,7 +60,7 @@ save_stage 5_1_global_route
 
 # DETAILED ROUTE
 detailed_route -output_drc $reports_dir/5_route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] -droute_time_limit $route_time_limit
+  -top_routing_layer [lindex [split $signal_layers -] 1] -droute_time_limit $route_time_limit {*}[tool_route_first $tree_nets]
 
 # ROUTED REPAIR
 tool_routed_repair $platform_dir/rcx_patterns.rules $setup_margin $hold_margin

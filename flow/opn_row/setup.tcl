@@ -16,21 +16,20 @@ set layer_adjustment 0.25
 
 # CLOCK TREE
 set clock_estimate_layers {M6 M7}
-set tree_buffer BUFx16f_ASAP7_75t_SL      ;# trunk and branches
-# The top's own registers are matched to the partitions' registers, whose
-# trees are SLVT, so their tree and delay line are SLVT too and track them
-# from SS to FF.
+set tree_buffer BUFx12_ASAP7_75t_SL       ;# every level; its light input keeps the edges sharp
+set tree_layers M6-M7
+# The top's own register tree is SLVT like the partitions' trees.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_max_skew 25                     ;# ps, top registers among themselves
-# Delay line to the top's registers, measured flat against the partitions'
-# registers. Its last cell drives the top's clock gates and the root of its
-# register tree: a strong one keeps the gates' clock edge sharp, whose slow
-# edge had stretched their enable setup time to 94 ps. The light cells
-# ahead of it set the delay, so that the top's registers sit inside the
-# partitions' spread at SS. The partition's spare flops made its tree about
-# 11 ps later, which the seventh light cell follows.
-set delay_line {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+# Delay line to the top's registers after the tap. It stands in for the
+# partition's own tree and is set at SS and FF together from flat timing:
+# an RVT cell slows 1.9 times from FF to SS and an SLVT one 1.7 times, and
+# the last cell's Vt moves SS three times as far as FF. Its last cell
+# drives the top's clock gates and the root of its register tree: a strong
+# one keeps the gates' clock edge sharp, whose slow edge had stretched
+# their enable setup time to 94 ps.
+set delay_line {BUFx2_ASAP7_75t_R BUFx6f_ASAP7_75t_SL}
 
 # TIMING REPAIR
 set setup_margin 15
@@ -56,7 +55,6 @@ set tap_distance 20
 # POWER GRID
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
-set m6_strap {width 0.288 spacing 0.096 pitch 2.7 offset 0.513}
 set m7_strap {width 0.544 spacing 0.16 pitch 5.4 offset 1.0}
 
 # CONSTRAINTS
