@@ -118,20 +118,20 @@ if {$sdc_mode eq "func"} {
 
 # Inputs driven from the row's pins take a negative -min, so that the block's hold repair pads them for the row,
 # where the 5% derates act on the whole clock path to the partition's registers but not on the reference of the
-# row's port delays. Each margin is the class's need in flat timing of the row at FF on release 1.1 (its margin then
-# less its flat slack) plus a reserve of 20 ps: the sign-off floor of 5 ps, the 12 ps by which the row's sign-off on
-# the partition's views read these inputs worse than flat timing, and 3 ps for the spread of a new layout. More
-# margin costs setup, since a hold cell takes 1.7 to 1.9 times its delay at SS.
+# row's port delays. Each margin is the class's need in flat timing of the row at FF with the partition's clock pin
+# at its centre (its margin then less its flat slack) plus a reserve of 19 ps: the sign-off floor of 5 ps, the 11 ps
+# by which the row's sign-off on the partition's views read the worst class worse than flat timing, and 3 ps for the
+# spread of a new layout. More margin costs setup, since a hold cell takes 1.7 to 1.9 times its delay at SS.
 set row_hold_margins {
-  nlink_out_credit 45
-  slink_out_credit 54
-  nlink_in_flit* 42
-  slink_in_flit* 41
-  nlink_in_valid 39
-  slink_in_valid 36
-  inj_data* 43
-  inj_valid* 40
-  ej_ready* 37
+  nlink_out_credit 34
+  slink_out_credit 43
+  nlink_in_flit* 27
+  slink_in_flit* 25
+  nlink_in_valid 22
+  slink_in_valid 17
+  inj_data* 36
+  inj_valid* 21
+  ej_ready* 22
   scan_east_in* 10
   scan_west_in* 10
 }
