@@ -49,14 +49,16 @@ $(METAL_SYNTH)/opn_row.v: $(METAL_SRC)/.patched $(ROW_SYNTH_SDC) $(SYNTH_DEPS)
 # A scripted stage on the second floorplan's routed row. The plan finds by
 # function the nets that the change taps and picks the nearest free spare
 # cells; the stage rewires them and routes the changed nets on M2 to M5.
-# No cell is added, removed, moved or resized.
+# Tied-high inputs take the spare groups' existing tie-high nets, and a
+# tapped port is read behind its port buffer, so no cell is added,
+# removed, moved or resized.
 METAL_BASE ?= $(ECO_DIR)/final
 METAL_PLAN = $(METAL_DIR)/metal_plan.tcl
 METAL_VIEWS = $(METAL_DIR)/views
 METAL_VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(METAL_VIEWS)/opn_row_$(corner).lib) $(METAL_VIEWS)/opn_row.gds
 METAL_PLAN_SCRIPTS = eco/metal/plan.py eco/metal/netlist_logic.py
 
-$(METAL_PLAN): $(METAL_BASE)/opn_row.def $(METAL_PLAN_SCRIPTS)
+$(METAL_PLAN): $(METAL_BASE)/opn_row.def $(METAL_BASE)/opn_row.v $(METAL_PLAN_SCRIPTS)
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) eco/metal/plan.py --netlist $(METAL_BASE)/opn_row.v --def $(METAL_BASE)/opn_row.def \
 	  --platform $(PLATFORM_DIR) --out $@ > $(METAL_DIR)/plan.log 2>&1 || { tail -20 $(METAL_DIR)/plan.log; exit 1; }

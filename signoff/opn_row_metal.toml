@@ -103,17 +103,14 @@ layers = ["V0", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "the register port change is wired on spare cells that the base carries, routed on M1 to M5"
 
 # DISTURBANCE
-# cells_added reads 3: the netlist comparison lists a cell only once it has
-# a connection, and the change connects three tie-high cells whose outputs
-# were open in the revision. base_layers judges cells, places and fill.
+# Nothing is added, resized, moved or removed. The netlist comparison
+# lists a cell only once it has a connection, so each spare tie-high cell
+# drives a net of its own from the base on, and the change taps that net.
+# base_layers judges cells, places and fill.
 [[goal]]
 figure = "metal_cells_changed"
-value = "cells_resized + cells_moved + cells_removed"
+value = "cells_added + cells_resized + cells_moved + cells_removed"
 max = 0
-
-[[goal]]
-figure = "metal_cells_connected"
-value = "cells_added"
 
 [[goal]]
 figure = "metal_nets_rerouted"

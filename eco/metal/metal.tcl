@@ -30,7 +30,9 @@ puts "metal: [dict size $base_state] instances in the revision"
 source $::env(METAL_PLAN)
 
 # Spare gates, their ties and tie nets are kept from repair in the base;
-# the hold is lifted while they are rewired and set again after.
+# the hold is lifted while they are rewired and set again after. A gate
+# input that is tied high taps its group's spare_N_high net, which the base
+# already holds with no load.
 set released {}
 foreach item $metal_connections {
   lassign $item inst_name pin net_name
@@ -42,7 +44,7 @@ foreach item $metal_connections {
   if {$iterm eq "NULL"} {
     error "metal: $inst_name has no pin $pin"
   }
-  foreach object [list $inst [$iterm getNet]] {
+  foreach object [list $inst [$iterm getNet] [$block findNet $net_name]] {
     if {$object ne "NULL" && [$object isDoNotTouch]} {
       $object setDoNotTouch 0
       lappend released $object

@@ -146,6 +146,9 @@ class Netlist:
                 if pin.group(2):
                     pins[pin.group(1)] = clean(pin.group(2))
             self.cells[instance] = (master, pins)
+        self.inputs = set()
+        for match in re.finditer(r"^\s*input\s+(?:\[[^\]]*\]\s*)?([^;]+);", body, re.M):
+            self.inputs |= {clean(name) for name in match.group(1).split(",")}
         self.assigns = {}
         for match in re.finditer(r"assign\s+(\S+)\s*=\s*(\S+)\s*;", body):
             self.assigns[clean(match.group(1))] = clean(match.group(2))

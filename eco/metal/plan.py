@@ -18,7 +18,7 @@ from netlist_logic import Cone, Netlist, fanin, platform_liberty, read_liberty_f
 # SPARE CELLS
 # Each function the change needs, and the spare cells that give it. Pins
 # named here take the function's inputs in order, the third list's pins go
-# to the group's free tie-high cell, and pins left out stay on the group's
+# to the group's tie-high net, and pins left out stay on the group's
 # tie-low net.
 FORMS = {
     "nor2": [("nor", ["A", "B"], []), ("aoi22", ["A1", "B1"], ["A2", "B2"])],
@@ -46,10 +46,33 @@ def places(def_path):
     return found
 
 
+# ROUTES ABOVE M5
+# The stage reroutes every net that it taps on M2 to M5, so a net that the
+# revision routes higher would change a frozen mask.
+FROZEN_METALS = {"M6", "M7", "M8", "M9"}
+
+
+def routed_high(def_path):
+    text = Path(def_path).read_text()
+    start = re.search(r"^NETS\s+\d+\s*;", text, re.M).end()
+    end = text.index("END NETS", start)
+    found = set()
+    for statement in text[start:end].split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", statement))
+        vias = re.findall(r"\b(?:VIA|via)([5-9])", statement)
+        if layers & FROZEN_METALS or vias:
+            found.add(words[1].replace("\\", ""))
+    return found
+
+
 # NETS BY FUNCTION
 class Finder:
-    def __init__(self, netlist):
+    def __init__(self, netlist, avoid=frozenset()):
         self.netlist = netlist
+        self.avoid = avoid
 
     def qn(self, register):
         return self.netlist.cells[self.netlist.register(register)][1]["QN"]
@@ -107,7 +130,7 @@ class Finder:
                     matches.append((len(self.netlist.loads.get(net, [])), net, inverted))
         if not matches:
             fail(f"no net in the cone of {', '.join(registers)} gives {name}")
-        matches.sort(key=lambda item: (polarity.index(item[2]), -item[0], item[1]))
+        matches.sort(key=lambda item: (polarity.index(item[2]), item[1] in self.avoid, -item[0], item[1]))
         load_count, net, inverted = matches[0]
         print(f"INFO {name}: {'complement on ' if inverted else ''}{net} ({load_count} loads, {len(matches)} candidates)")
         return net, inverted
@@ -159,7 +182,8 @@ def main():
     netlist = Netlist(args.netlist, "opn_row")
     netlist.index(read_liberty_functions(platform_liberty(args.platform)))
     place = places(args.def_path)
-    finder = Finder(netlist)
+    above_m5 = routed_high(args.def_path)
+    finder = Finder(netlist, above_m5)
     pool = Pool(place)
     qn = finder.qn
 
@@ -214,6 +238,19 @@ def main():
     flop_qn = netlist.cells[flop][1]["QN"]
     print(f"INFO alloc_failed register: {flop} on {netlist.cells[flop][1]['CLK']}")
 
+    # PORT BUFFERS
+    # A tapped input port is read behind its port buffer, which stays the
+    # port's only load.
+    def behind_buffer(net):
+        if net.split("[")[0] not in netlist.inputs:
+            return net
+        loads = netlist.loads.get(net, [])
+        if len(loads) != 1 or not netlist.cells[loads[0][0]][0].startswith(("BUF", "HB")):
+            fail(f"port {net} has no buffer of its own")
+        buffered = netlist.cells[loads[0][0]][1]["Y"]
+        print(f"INFO port {net} read behind {loads[0][0]} on {buffered}")
+        return buffered
+
     # GATES
     connections = []
     new_nets = []
@@ -228,19 +265,18 @@ def main():
             fail(f"no spare cell left for {function} ({output})")
         group, cell = chosen
         tie = f"spare_{group}_high"
-        for pin, net in zip(pins, inputs):
-            if net == "HIGH":
-                net = tie
+        tied = [pin for pin, net in zip(pins, inputs) if net == "HIGH"] + high
+        if tied and netlist.cells.get(f"spare_{group}_tiehi", ("", {}))[1].get("H") != tie:
+            fail(f"spare_{group}_tiehi does not drive {tie} in the revision")
+        nets = [tie if net == "HIGH" else behind_buffer(net) for net in inputs]
+        for pin, net in zip(pins, nets):
             connections.append((cell, pin, net))
         for pin in high:
             connections.append((cell, pin, tie))
-        if any(net == tie for _, _, net in connections) and tie not in new_nets:
-            new_nets.append(tie)
-            connections.append((f"spare_{group}_tiehi", "H", tie))
         connections.append((cell, "Y", output))
         new_nets.append(output)
         cells.append(cell)
-        print(f"INFO {output} = {function}({', '.join(inputs)}) on {cell}")
+        print(f"INFO {output} = {function}({', '.join(nets)}) on {cell}")
 
     # alloc_failed, next state: (waiting & done & read & fail | q & ~clear) & core running
     gate("metal_status3_clear", "nor2", [status_write_n, qn("u_reg_core.cmd_wdata_q[3]")], status_place)
@@ -267,6 +303,10 @@ def main():
     gate("metal_rdata9_next", "ao22", [access, running_not_id_write, front_d9, "HIGH"], front_place)
     connections.append((netlist.register("u_reg_front.rdata_q[8]"), "D", "metal_rdata8_next"))
     connections.append((netlist.register("u_reg_front.rdata_q[9]"), "D", "metal_rdata9_next"))
+
+    for cell, pin, net in connections:
+        if net in above_m5 and net not in new_nets:
+            fail(f"{net} ({cell}/{pin}) is routed above M5 in the revision")
 
     lines = [f"# Written by eco/metal/plan.py from {args.netlist}.",
              f"set metal_flop {{{flop}}}",

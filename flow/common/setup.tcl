@@ -88,8 +88,13 @@ proc save_stage {name} {
 # out the ports under case analysis, and repair can take a port buffer out
 # again, so each bare input gets one here and every port net is then kept
 # from repair. Hold repair may size a port buffer into a delay cell. Clock
-# ports are left to the tree.
-proc keep_port_buffers {buffer_cell} {
+# ports are left to the tree, and an input that no cell reads gets nothing.
+# A bare output is only reported, since buffer_ports gave each its buffer,
+# unless outputs is "buffer": it then gets one here, also where its driver
+# feeds internal logic, and an inverter that drives the port alone counts
+# as its buffer. Ports that match a pattern of on_block lie on a block's
+# pins with no room for a cell between, and are left as they are.
+proc keep_port_buffers {buffer_cell {outputs report} {on_block {}}} {
   set block [ord::get_db_block]
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -97,25 +102,41 @@ proc keep_port_buffers {buffer_cell} {
       lappend clock_ports [get_full_name $source]
     }
   }
-  set added 0
+  set inputs 0
+  set added_outputs 0
   set bare_outputs {}
   foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} {
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in $clock_ports} {
       continue
     }
-    set buffered [expr {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 1 \
-      && [regexp {^(BUF|HB)} [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]}]
-    if {[$bterm getIoType] eq "INPUT" && !$buffered} {
-      insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [get_ports [$bterm getName]]] \
-        -buffer_name port_buffer -net_name port_net
-      incr added
-    } elseif {[$bterm getIoType] eq "OUTPUT" && !$buffered} {
-      lappend bare_outputs [$bterm getName]
+    set abutted 0
+    foreach pattern $on_block {
+      if {[string match $pattern $name]} {
+        set abutted 1
+      }
     }
-    $net setDoNotTouch 1
+    set pins [$net getITerms]
+    if {!$abutted && [llength $pins] > 0} {
+      set master [[[[lindex $pins 0] getInst] getMaster] getName]
+      set own [expr {[llength $pins] == 1 && [llength [$net getBTerms]] == 1}]
+      set direction [$bterm getIoType]
+      if {$direction eq "INPUT" && !($own && [regexp {^(BUF|HB)} $master])} {
+        insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [get_ports $name]] \
+          -buffer_name port_buffer -net_name port_net
+        incr inputs
+      } elseif {$direction eq "OUTPUT" && $outputs eq "buffer" && !($own && [regexp {^(BUF|HB|INV)} $master])} {
+        insert_buffer -buffer_cell $buffer_cell -load_pins [get_ports $name] \
+          -buffer_name port_buffer -net_name port_net
+        incr added_outputs
+      } elseif {$direction eq "OUTPUT" && $outputs ne "buffer" && !($own && [regexp {^(BUF|HB)} $master])} {
+        lappend bare_outputs $name
+      }
+    }
+    [$bterm getNet] setDoNotTouch 1
   }
-  puts "port buffers: $added inputs buffered, [llength $bare_outputs] outputs without a buffer of their own"
+  puts "port buffers: $inputs inputs and $added_outputs outputs buffered, [llength $bare_outputs] outputs without a buffer of their own"
   if {[llength $bare_outputs] > 0} {
     puts "port buffers: bare outputs [lrange $bare_outputs 0 9]"
   }

@@ -302,6 +302,10 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin {*}[tool_repair_design_options]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# PORT BUFFERS
+keep_port_buffers $port_buffer buffer $partition_ports
+
 detailed_placement
 check_placement -verbose
 global_connect

@@ -77,6 +77,11 @@ foreach chain $chains {
 }
 close $chain_report
 
+# PORT BUFFERS
+# After the stitch and the spares, so that every scan enable pin lies
+# behind the scan_en buffer, and before the clock tree.
+keep_port_buffers $port_buffer buffer $partition_ports
+
 # TIMED PLACEMENT
 global_placement -timing_driven -density $place_density
 

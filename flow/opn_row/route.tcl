@@ -42,6 +42,10 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin {*}[tool_repair_design_options]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# PORT BUFFERS
+keep_port_buffers $port_buffer buffer $partition_ports
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/5_route_congestion.rpt
 

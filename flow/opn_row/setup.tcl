@@ -45,6 +45,12 @@ foreach vt {R L SL} {
 }
 set route_time_limit 1800                 ;# s, a route that has not converged by then stops
 
+# PORT BUFFERS
+# The PE and link ports lie on partition pins with no top-level wire, so
+# they get no buffer at this level.
+set port_buffer BUFx2_ASAP7_75t_R
+set partition_ports {inj_* ej_* nlink_* slink_*}
+
 # SCAN
 set scan_exclude {*sync.stage_q* *sync.sync_q*}
 
