@@ -121,14 +121,16 @@ if {$sdc_mode eq "func"} {
 # row's port delays. Each margin is the class's need in flat timing of the row at FF with the partition's clock pin
 # at its centre (its margin then less its flat slack) plus a reserve of 19 ps: the sign-off floor of 5 ps, the 11 ps
 # by which the row's sign-off on the partition's views read the worst class worse than flat timing, and 3 ps for the
-# spread of a new layout. More margin costs setup, since a hold cell takes 1.7 to 1.9 times its delay at SS.
+# spread of a new layout. On the first build at these margins the north link flits came out 8 ps short of the
+# reserve in flat timing and the south link valids read 10 ps worse in sign-off than in flat timing, so they take 8
+# and 3 ps more. More margin costs setup, since a hold cell takes 1.7 to 1.9 times its delay at SS.
 set row_hold_margins {
   nlink_out_credit 34
   slink_out_credit 43
-  nlink_in_flit* 27
+  nlink_in_flit* 35
   slink_in_flit* 25
   nlink_in_valid 22
-  slink_in_valid 17
+  slink_in_valid 20
   inj_data* 36
   inj_valid* 21
   ej_ready* 22

@@ -189,8 +189,11 @@ set clock_y [expr {round($clock_y / 0.004) * 0.004}]
 place_pin -pin_name clk -layer M5 -location [list $clock_x $clock_y] -pin_size $clock_pin_size
 puts [format "floorplan: clock pin at %.3f %.3f on M5, centre %.3f %.3f" $clock_x $clock_y [expr {$width / 2}] [expr {$height / 2}]]
 
-# The opening keeps the partition's own M5 wires off the pin's neighbours
-# and ends; the abstract leaves the same box open.
+# The opening keeps the partition's own M5 wires off the pin's neighbour
+# tracks and ends; the abstract leaves the same box open. The router holds
+# an obstruction to the spacing of a wide M5 shape, so the boxes stand
+# that far from the pin.
+set wide_spacing 0.072
 set pin_box [list [expr {$clock_x - $pin_width / 2}] [expr {$clock_y - $pin_height / 2}] \
   [expr {$clock_x + $pin_width / 2}] [expr {$clock_y + $pin_height / 2}]]
 lassign $pin_box pin_x0 pin_y0 pin_x1 pin_y1
@@ -200,10 +203,10 @@ set open_y0 [expr {$clock_y - $opening_y}]
 set open_y1 [expr {$clock_y + $opening_y}]
 set m5 [[$block getTech] findLayer M5]
 foreach box [list \
-    [list $open_x0 $open_y0 [expr {$pin_x0 - 0.012}] $open_y1] \
-    [list [expr {$pin_x1 + 0.012}] $open_y0 $open_x1 $open_y1] \
-    [list [expr {$pin_x0 - 0.012}] $open_y0 [expr {$pin_x1 + 0.012}] [expr {$pin_y0 - 0.048}]] \
-    [list [expr {$pin_x0 - 0.012}] [expr {$pin_y1 + 0.048}] [expr {$pin_x1 + 0.012}] $open_y1]] {
+    [list $open_x0 $open_y0 [expr {$pin_x0 - $wide_spacing}] $open_y1] \
+    [list [expr {$pin_x1 + $wide_spacing}] $open_y0 $open_x1 $open_y1] \
+    [list [expr {$pin_x0 - $wide_spacing}] $open_y0 [expr {$pin_x1 + $wide_spacing}] [expr {$pin_y0 - $wide_spacing}]] \
+    [list [expr {$pin_x0 - $wide_spacing}] [expr {$pin_y1 + $wide_spacing}] [expr {$pin_x1 + $wide_spacing}] $open_y1]] {
   lassign $box x0 y0 x1 y1
   odb::dbObstruction_create $block $m5 [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]

@@ -24,11 +24,11 @@ set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_max_skew 25                     ;# ps, top registers among themselves
 # Delay line to the top's registers after the tap. It stands in for the
 # partition's own tree and is set at SS and FF together from flat timing:
-# an RVT cell slows 1.9 times from FF to SS and an SLVT one 1.7 times, and
-# the last cell's Vt moves SS three times as far as FF. Its last cell
-# drives the top's clock gates and the root of its register tree: a strong
-# one keeps the gates' clock edge sharp, whose slow edge had stretched
-# their enable setup time to 94 ps.
+# an RVT cell slows 1.9 times from FF to SS and an SLVT one 1.7 times, the
+# last cell's Vt moves SS three times as far as FF. Its last cell drives
+# the top's clock gates and the root of its register tree: a strong one
+# keeps the gates' clock edge sharp, whose slow edge had stretched their
+# enable setup time to 94 ps.
 set delay_line {BUFx2_ASAP7_75t_R BUFx6f_ASAP7_75t_SL}
 
 # TIMING REPAIR
