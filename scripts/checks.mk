@@ -168,7 +168,7 @@ report-revision-budgets:
 # Each check is run once on an input broken on purpose and must fail:
 # a scan flop whose scan input is tied to scan_en, an RTL copy whose
 # stream output valid has no reset, a partition DEF with every cell made
-# SLVT, a partition DEF without its hold buffers, a row DEF with the east
+# SLVT, a partition DEF without its SRAM macros, a row DEF with the east
 # partition moved 5 um east, a partition DEF with one hold cell made a NAND
 # gate, flat timing without the row's parasitics or
 # without those of one partition output net, a row whose clock net to
@@ -195,8 +195,8 @@ own-checks-bad: check-flat-func_ss check-flat-func_ff
 	$(call expect_failure,bash $(XSIM) $(BAD_DIR)/xsim rtl $(BAD_DIR)/rtl,xsim)
 	sed -E 's/(_ASAP7_75t_)(R|L) /\1SL /' $(CHECK_PART_DEF) > $(BAD_DIR)/opn_part_slvt.def
 	$(call expect_failure,$(CHECK_PYTHON) scripts/vt_share.py --part $(BAD_DIR)/opn_part_slvt.def,vt)
-	perl -ne 'print unless /^\s+- hold\S* \w+_ASAP7_75t_\w+ \+/' $(CHECK_PART_DEF) > $(BAD_DIR)/opn_part_hold.def
-	$(call expect_failure,$(CHECK_PYTHON) scripts/outline.py --part $(BAD_DIR)/opn_part_hold.def,utilization)
+	perl -ne 'print unless /^\s+- \S+ fakeram_256x64 \+/' $(CHECK_PART_DEF) > $(BAD_DIR)/opn_part_macros.def
+	$(call expect_failure,$(CHECK_PYTHON) scripts/outline.py --part $(BAD_DIR)/opn_part_macros.def,utilization)
 	perl -pe 's/^(\s+- g_part\\\[7\\\]\.u_part opn_part \+ (?:FIXED|PLACED) \( )(\d+)/$$1.($$2 + 5000)/e' $(CHECK_ROW_DEF) \
 	  > $(BAD_DIR)/opn_row_channel.def
 	$(call expect_failure,$(CHECK_PYTHON) scripts/outline.py --row $(BAD_DIR)/opn_row_channel.def --part-lef $(CHECK_PART_LEF),outline)
