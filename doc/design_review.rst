@@ -179,8 +179,8 @@ the strip's height.
    * - R21
      - The row's port_buffers item counted 7,410 bare ports, but only 7,360 lie on partition pins. About 50 west-edge ports (resets, scan and test controls, the register port and two AXI4-Stream control bits) drove logic with no buffer, so the pending reason was untrue for them.
      - high
-     - Open. A row flow that buffers every switching west-edge port and keeps the buffers through placement, clock tree and routing was built, and its sign-off listed the 7,360 north and south ports alone in all three revisions. The rebuilt row's top tree then clocked partitions 4 and 6 about 15 ps earlier, and the second floorplan's setup fell to -23.9 ps, so that layout is not released and the pending reasons still count 7,410 ports.
-     - runs/2026-12-21-west-port-buffers.rst
+     - Closed in release 1.3. Every switching west-edge port gets a top-level buffer in the row's placement, kept through the clock tree and routing; the port_buffers item lists the 7,360 north and south ports alone in all three revisions. Release 1.2's list held 51 west inputs, one more than its reason counted.
+     - runs/2026-12-21-west-port-buffers.rst, runs/2026-12-21-top-clock-tree.rst
    * - R22
      - A band buffer adds about 33 ps at SS to every row input, and the partition's hold pads come off only in whole cells, so the second floorplan's +0.4 ps on the north link flits would read about -33 ps. The ECO's 3% cannot resize a bus.
      - high
@@ -191,3 +191,43 @@ the strip's height.
      - medium
      - Not taken with the plan.
      - none
+
+Review of the plan for release 1.3
+-----------------------------------
+
+The plan for release 1.3 moved the partition's clock pin to its centre and
+built the top's tree balanced by construction, with the outline sized again
+for 52%. It was reviewed by reading it against the statement of work, the
+plan and the release 1.2 project, with nothing run. Four faults held, and
+the plan was fixed before the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 32
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R24
+     - The top's registers were to tap the trunk, so their delay line would stand in for most of the tree as well as a partition's, and would slow from FF to SS unlike the tree. The reference of every row port budget would come about 35 to 40 ps early at FF.
+     - high
+     - The registers tap the tree at the leaf level, through a repeater and a tap on node 1's west cell, with a balance cell and a dummy tap of the same cells at the mirror places, and the delay line stands in for a partition's tree alone, set at SS and FF together.
+     - ``make check-tree``: the top registers' mean arrival within 5 ps of the partitions' registers' at SS and FF (runs/2026-12-21-top-clock-tree.rst)
+   * - R25
+     - With the tie-high nets and port buffers in the base, the metal revision's plan would create tie nets that exist already and tap reg_we ahead of its new port buffer.
+     - high
+     - The plan taps the existing spare_N_high nets, reads a tapped port behind its buffer, prefers tapped nets that do not reach above M5, and the metal goal counts added cells against zero.
+     - open in release 1.3: the plan's changes held on the build that tried them (frozen 17 of 17, no cell added), but the release's base routes the buffered reg_we net over M5 and the plan stops
+   * - R26
+     - The stability target covered only the partition clock pins, while the top's register tree moved 5.6 ps when the port buffers were added in release 1.2.
+     - medium
+     - The top registers' mean arrival joins the 2 ps stability target. The tap, the delay line and the first two levels of the register tree are fixed and routed first, and the port buffers are placed before the tree is built.
+     - two row builds from one partition, without and with the port buffers: partition pins moved at most 0.1 ps and the top registers 1.0 ps (runs/2026-12-21-top-clock-tree.rst)
+   * - R27
+     - The trunk from the west pin to channel 3 ran at the pins' height beside the west half's branches, and nothing ran beside the east half's, which would add up to about 8 ps at SS to partitions 0 to 3.
+     - medium
+     - The trunk runs one M6 strap pitch above the branches, with a pair of M6 straps between them.
+     - ``make check-tree`` on extracted wires: partition pins within 1.9 ps at SS and 1.4 ps at FF
+

@@ -179,9 +179,9 @@ The revision for the chip's second floorplan changes only the following:
 The outline, the partition pins, the power pins, the clock pin and the
 register port, reset, strap and scan pins stay where they are. Function and
 registers are unchanged, the clock tree and the partitions are the base's,
-and the revision changes 95 of the top's 5,278 placed cells (1.80% by the
-sign-off command's count, almost all of them resized on the AXI4-Stream
-paths). The partition is the same in every revision.
+and the revision changes 46 of the top's 5,590 placed cells in release 1.3
+(0.82% by the revision stage's own count, on
+the AXI4-Stream paths). The partition is the same in every revision.
 
 Metal revision
 ==============
@@ -225,15 +225,16 @@ Clock at the row's pin
 ======================
 
 The row's tree starts at ``clk`` on the west edge and reaches every register
-and SRAM clock pin of the row, partitions included, through one balanced
-trunk. Flat timing of the routed base with every partition's parasitics
-gives the insertion delay from the pin (release 1.1 build, functional mode):
+and SRAM clock pin of the row, partitions included, through a tree balanced
+by construction over the partitions' centre pins. Flat timing of the routed
+base with every partition's parasitics gives the insertion delay from the
+pin (release 1.3 build, functional mode):
 
 =======  =======================  ==========  =========
 corner   insertion delay          mean        skew
 =======  =======================  ==========  =========
-SS       565.4 to 610.1 ps        587.2 ps    44.7 ps
-FF       383.0 to 419.4 ps        403.1 ps    36.4 ps
+SS       527.0 to 581.4 ps        558.5 ps    54.3 ps
+FF       360.8 to 396.7 ps        378.0 ps    35.8 ps
 =======  =======================  ==========  =========
 
 The chip's tree must deliver ``clk`` to the row's pin that much earlier than
@@ -259,7 +260,8 @@ Sign-off status
 The partition passes its whole sign-off run. The row, in each of its three
 revisions, is open on two items that the sign-off command cannot judge at a
 row whose pins lie on its partitions' pins: 7,360 nets with no wire to
-extract (parasitics) and 7,410 ports with no top-level buffer (port
-buffers). The routing and LVS checks of the same runs find those nets
-closed, and each such port has its buffer inside the partition, whose own
-run passes both items. The row is therefore not signed off by the command.
+extract (parasitics) and the 7,360 north and south ports with no top-level
+buffer (port buffers). The routing and LVS checks of the same runs find
+those nets closed, and each such port has its buffer inside the partition,
+whose own run passes both items. Every west-edge port that switches has a
+top-level buffer. The row is therefore not signed off by the command.

@@ -827,8 +827,17 @@ edge, on M4, and it blocks M1 to M4. A pair with a pin channel of about
 37 um of the south edge between them.
 
 Pins are on M5 and M3 on the north and south edges, and on M4 on the east and
-west edges. M5 crosses the macros, M3 and M4 do not. The clock pin is at the
-middle of the west edge. The partition routes on M1 to M5.
+west edges. M5 crosses the macros, M3 and M4 do not. The partition routes on
+M1 to M5.
+
+The clock pin stands at the partition's centre, on M5 (0.024 x 0.540 um),
+on the M5 track nearest the centre that is at least 0.5 um clear of the M5
+straps, and midway between two of the row's M6 straps, so that the row's
+tree lands on it from M6 by a via. Obstructions keep the partition's own M5
+wires out of a 1.0 x 2.0 um opening around the pin, 0.072 um from it (the
+spacing that the router keeps to a wide M5 shape), and the abstract's M5
+obstruction leaves the same box open. The partition roots its own tree at
+the pin.
 
 At the plan's outline the pins take these shares of the tracks.
 
@@ -885,26 +894,27 @@ At the plan's outline the strip is 40 + 8 x 124 + 7 x 10 + 10 = 1,112 um by
 1,916 tracks (21%). The top routes and straps on M6 and M7 over the
 partitions.
 
-Outline at RTL freeze
----------------------
+Outline
+-------
 
-The RTL was frozen at commit 1fccbfc. The second review of the plan changed
-it at commit 88e46bc (four-entry eject FIFOs, the store clear and the held
-request abort), which grew the partition's scan-netlist cells from 2,632 to
-3,054 um2, so the outline below is that of 88e46bc. The floorplan scripts
-size the partition for its routed cell area, which is the scan netlist's cell
-area times 1.34 (the growth measured from synthesis through routing, with the
-clock tree, repair and hold buffers), so that the routed partition holds 52%
-of its core. With 3,054 um2 of scan-netlist cells, 4,093 um2 routed and
-2,809 um2 of macros, the partition needs 13,272 um2 at 52%, and the height
-equation above gives 99.34 um, rounded to 366 rows.
-The routed utilization must lie within 2 points of 52%, because the growth is
-known to about 5% (1.34 on the build that set it, 1.28 on the routed
-partition of release 1.0), which is 200 um2 or 1.5 points of the 13,234 um2
-core, and the rounding to whole rows and width steps adds at most 0.3 points.
-The hold recovery of release 1.2 took the routed cells to 3,629 um2, a growth
-of 1.19, and the routed utilization to 49.1%, below that band. The outline
-stays as fixed at RTL freeze.
+The floorplan scripts size the partition for its routed cell area, which is
+the scan netlist's cell area times a growth factor (the clock tree, repair,
+hold and port buffers and the taps), so that the routed partition holds 52%
+of its core. The factor is measured on a routed partition: 1.34 when the
+outline was fixed at RTL freeze (commit 88e46bc), with a quarter of the
+routed cells hold buffers, and 1.21 on release 1.2 (3,692.2 um2 of routed
+cells and taps over 3,055.9 um2), whose routed utilization had fallen to
+49.1%. Release 1.3 sizes the outline with 1.21.
+
+With 3,055.9 um2 of scan-netlist cells, 3,697.6 um2 routed and 2,809.0 um2
+of macros, the partition needs 12,512.6 um2 at 52%, and the height
+equation above gives 96.607 um, rounded up to 356 rows and two margin rows.
+The routed utilization must lie within 2 points of 52%. The growth is known
+to a few percent (1.21 measured, 1.19 on the routed release 1.3 partition),
+which is under 1 point of the 12,457 um2 core, and the rounding to whole rows
+and width steps adds at most 0.3 points. The limits hold the die areas
+under 13,000 and 116,400 um2, at which release 1.2's cells and macros fill
+50% of the core.
 
 .. list-table::
    :header-rows: 1
@@ -914,16 +924,17 @@ stays as fixed at RTL freeze.
      - height (um)
      - die area (um2)
    * - ``opn_part``
-     - 133.920
-     - 99.360
-     - 13,306
+     - 129.600
+     - 96.660
+     - 12,527
    * - ``opn_row``
-     - 1,194.480
-     - 99.360
-     - 118,684
+     - 1,159.920
+     - 96.660
+     - 112,118
 
-The row is 40.176 + 8 x 133.920 + 7 x 10.368 + 10.368 = 1,194.480 um long,
-12.02 times its height.
+The row is 40.176 + 8 x 129.600 + 7 x 10.368 + 10.368 = 1,159.920 um long,
+12.00 times its height. The outline fixed at RTL freeze was 133.920 x
+99.360 um for the partition and 1,194.480 x 99.360 um for the row.
 
 Clock tree
 ==========
@@ -935,40 +946,74 @@ and are then hung on the register tree. Each macro clock pin gets a buffer
 beside it for its slew, fed from the net one level above the leaf driver,
 so that the macros stand level with the registers around them.
 
-The top's tree is balanced over the eight partition clock pins, which stand
-one partition pitch apart on the partitions' west edges. Slot k is the place
-just west of partition k's pin: the west region for partition 0, channel k - 1
-for the others. Buffers stand only in these slots, and clock wires are
-estimated on M6 and M7.
+The top's tree is balanced by construction over the eight partition clock
+pins. The pins stand at the partitions' centres, one partition pitch *P*
+(139.968 um) apart, so the midpoint between two neighbouring pins lies in
+the channel between them, and every branch point of a balanced tree over
+them falls in a channel. Channel k lies between partitions k and k + 1, and
+the tree's cells stand in the channels and the regions alone, at places
+mirrored about channel 3, fixed before the rest of the top is legalized.
 
-* A trunk runs from the west clock pin through slots 0 to 3, one repeater a
-  slot.
-* A balanced tree over eight pins a slot apart has its root midway between
-  slots 3 and 4, inside partition 3. The trunk end therefore feeds two branch
-  heads, in slot 3 and slot 4, and the head in slot 3 gets a buffer ahead of
-  it in place of the other head's slot of wire.
-* Each head feeds two nodes two slots away through a repeater (slot 3 feeds
-  slots 1 and 5, slot 4 feeds slots 2 and 6), and each node feeds the leaves
-  one slot away on either side.
-* The leaf of partition k stands in slot k and drives only that partition's
-  pin, so no leaf net crosses a partition.
-* The top's own registers hang on the node in slot 1, beside partition 0's
-  leaf, through a tap, a short delay line and a tree of their own, which
-  together match the partitions' insertion delay.
+* Four trunk cells run from the west clock pin through the west region and
+  channels 0 to 2 to channel 3.
+* The root in channel 3 feeds repeaters in channels 2 and 4, each a pitch
+  away. Each repeater feeds a node in channel 1 or 5, a pitch further out,
+  and each node feeds the leaves a pitch away on either side (channels 0
+  and 2, 4 and 6). Each leaf drives the centre pins of the two partitions
+  beside it, half a pitch each way.
+* The root and each node are a pair of cells side by side, one for each
+  branch, so that no cell drives wire both ways.
+* Every cell is BUFx12_ASAP7_75t_SL, whose input (1.2 fF) is half that of
+  the larger buffers, and every net between channels is one pitch of M6
+  with one or two loads. Every level has the same cell, load and wire on
+  each side.
 
-Every partition is eight buffers from the pin, with the same wire on every
-path but the one slot at the heads. Trunk and branches use SLVT buffers
-(BUFx16f), and the partitions' own trees use SLVT buffers too. Both keep the
-insertion delay short, because the row's 5% derates act on the whole clock
-path of an input that comes from a row pin: such an input counts from the mean
-arrival of the top's registers, and the timer gives no credit for the part of
-the tree that this reference shares with the partition's clock.
+The tree's nets carry a rule of twice the spacing, keep to M6 and M7
+between channels and are routed before the signal nets, so that each build
+draws the same wires. M6 offers no width between one track (0.032 um) and
+five (0.16 um), so the wires keep the least width. The branches run at the
+pins' height and the trunk one M6 strap pitch (2.7 um) above it, with a
+pair of M6 straps between them.
 
-An earlier tree fed the two partitions beside each channel from one buffer in
-that channel. Each partition's pin is on its west edge, so one of the two
-lay a whole partition pitch down the wire and its registers came 56 ps later
-at SS, which cost that much of the window between setup and hold at the row's
-inputs (run record of 2026-12-20, row clock tree).
+The top's own registers set the reference of every row port budget, so they
+hang on the tree at the leaf level and track the partitions' registers from
+SS to FF. Node 1's west cell drives leaf 0 and a repeater beside it, which
+feeds a tap at the east end of the west region. Node 1's east cell drives
+leaf 2 and a balance cell beside it. Node 5 takes the mirror image, with a
+dummy tap and the same first load in the east region. After the tap a delay
+line stands in for a partition's own tree (a BUFx2 in RVT and a BUFx6f in
+SLVT), set at SS and FF together from flat timing, and its last cell drives
+the top's clock gates and the root of the top's register tree. A partition
+whose own tree changes needs the line set again: the partition's insertion
+moved by 14 to 20 ps at SS between builds with different input margins. The delay
+line, the tap and the first two levels of that tree are fixed in place and
+routed with the tree. The west-edge port buffers are placed before the tree
+is built.
+
+Every partition is eight cells from the row's pin. Trunk and branches and the
+partitions' own trees use SLVT buffers, because the row's 5% derates act on
+the whole clock path of an input that comes from a row pin: such an input
+counts from the mean arrival of the top's registers, and the timer gives no
+credit for the part of the tree that this reference shares with the
+partition's clock. ``make check-tree`` (``scripts/clock_tree.py``) reads the
+tree's figures from flat timing at SS and FF and holds them to the targets
+below.
+
+==================================================================  ===================
+target                                                              limit
+==================================================================  ===================
+partition clock pins, arrival                                       within 5 ps, SS and FF
+top registers' mean arrival against the partitions' registers'      within 5 ps, SS and FF
+transition at every tree cell input and partition clock pin, SS     at most 60 ps
+transition at the partition clock pins, SS                          within 10 ps
+skew across the block                                               at most 100 ps
+==================================================================  ===================
+
+Earlier trees fed the partitions' west-edge pins. One fed the two partitions
+beside each channel from one buffer, and one of them lay a pitch down the
+wire (56 ps later at SS). The next put a buffer in place of a slot of wire at
+its head, and its pins spread by up to 17 ps at FF in sign-off (run records
+of 2026-12-20, row clock tree, and 2026-12-21, top clock tree).
 
 The skew across the block, partitions included and measured flat, is at most
 100 ps. We budget it as follows (plan estimates).
@@ -1171,32 +1216,38 @@ An input that a row pin drives takes a negative ``-min`` in
 ``constraints/opn_part.sdc``, so that the partition pads it for the row,
 where the 5% derates act on the whole clock path to the partition's registers
 but not on the reference of the row's port delays. Each margin is the class's
-need in flat timing of the row at FF on release 1.1 (its margin then less its
-flat slack) plus a reserve of 20 ps.
+need in flat timing of the row at FF with the partition's clock pin at its
+centre (its margin then less its flat slack) plus a reserve of 19 ps: the
+sign-off floor of 5 ps, the 11 ps by which the row's sign-off on the
+partition's views then read the worst class worse than flat timing, and
+3 ps for the spread of a new layout. The north link flits and the south
+link valids take 8 and 3 ps more after the first build at these margins.
 
-==================  ===========  ==================  =========  ===========  =====================
-input class         margin 1.1   flat hold, FF, 1.1  need       margin 1.2   row sign-off hold, FF
-==================  ===========  ==================  =========  ===========  =====================
-nlink_out_credit    46           21.4                24.6       45           +2.2
-slink_out_credit    54           20.5                33.5       54           +5.1
-nlink_in_flit       52           30.3                21.7       42           +0.4
-slink_in_flit       48           26.8                21.2       41           +2.0
-nlink_in_valid      44           25.2                18.8       39           +7.3
-slink_in_valid      51           34.8                16.2       36           +2.1
-inj_data            43           19.9                23.1       43           +1.9
-inj_valid           41           21.4                19.6       40           +3.4
-ej_ready            50           33.2                16.8       37           +8.7
-scan inputs         50           60.7                -10.7      10           +14.7
-neighbour inputs    50           104 to 140          below 0    0            +25.2 to +75.2
-==================  ===========  ==================  =========  ===========  =====================
+==================  ==========  ======================  ==========  ======================  =====================
+input class         margin 1.2  flat hold, FF, first    margin 1.3  flat hold, FF, 1.3      row sign-off hold, FF
+                                build with centre pins
+==================  ==========  ======================  ==========  ======================  =====================
+nlink_out_credit    45          29.9                    34          14.9                    +6.6
+slink_out_credit    54          30.1                    43          29.2                    +16.5
+nlink_in_flit       42          33.9                    35          23.4                    +15.1
+slink_in_flit       41          35.0                    25          16.0                    +7.6
+nlink_in_valid      39          36.3                    22          14.9                    +6.4
+slink_in_valid      36          38.3                    20          16.4                    +3.9
+inj_data            43          26.1                    36          24.7                    +16.3
+inj_valid           40          37.8                    21          19.3                    +9.2
+ej_ready            37          34.5                    22          18.4                    +10.0
+scan inputs         10          n/a                     10          n/a                     +8.5
+==================  ==========  ======================  ==========  ======================  =====================
 
-All figures are in ps. The reserve was meant as the sign-off floor of 5 ps,
-the 12 ps by which the row's sign-off on the partition's views had read
-these inputs worse than flat timing in release 1.1, and 3 ps for the spread
-of a new layout. On the release 1.2 layout the sign-off reads them 17 ps
-worse than flat timing, because its delay of the top tree to the partition
-pins at FF is longer than flat timing's on the same parasitics, so the floor
-is missed by up to 4.6 ps.
+All figures are in ps, the worst of the eight partitions. In release 1.3
+the sign-off reads these classes 8 to 13 ps worse than flat timing, against
+17 ps in release 1.2, so the floor is missed by 1.1 ps on the south link
+valids. The view holds, for each input pin, the worst hold constraint of
+every register behind it, characterized from the partition's own ideal
+clock edge and looked up at the transition of the row's leaf, and the
+sign-off's own extraction adds a few picoseconds. Every change of the input
+margins also moved the partition's own tree by 14 to 20 ps, which the top
+registers' delay line then follows (runs/2026-12-21-top-clock-tree.rst).
 
 The inputs from a neighbour partition and from the top's west registers (the
 east and west links and the configuration and status chains) take no margin.
@@ -1205,15 +1256,6 @@ margin, because the neighbour's clock to output and port buffers come before
 any change, while the partition's own hold repair then padded them for the
 full 50 ps. The scan inputs keep 10 ps, since partition 0's come straight
 from the row's scan inputs (61 ps of flat slack with 50 ps of margin).
-
-The top tree's eight partition pins spread by up to 17 ps at FF in
-sign-off, the odd partitions latest, because their head lies a slot of wire
-farther from the trunk and the buffer that stands in for that wire on the
-even side speeds up more from SS to FF than the wire does. That spread comes
-off the hold of the latest partition and off the setup of the earliest, and
-on the north link flits the window between the second floorplan's setup
-(+8.8 ps) and hold (+0.4 ps) leaves no room to move the reserve. Attempts to
-move it are recorded in runs/2026-12-21-hold-recovery.rst.
 
 ECO revision
 ============

@@ -10,7 +10,7 @@ the core, with the utilization that sign-off counts (cells, taps and macros).
 and the pictures ``opn_part.png`` and ``opn_row.png`` by ``make
 opn_part_image opn_row_image`` and ``opn_row_eco_west.png`` (the revision's
 west end with the moved pins) by ``make eco-row-image``, and
-``opn_row_metal_west.png`` (the metal revision's west region: cells in
+``opn_row_metal_west.png`` (release 1.2's metal revision, which release 1.3 did not build; its west region: cells in
 grey, spare groups in blue, the spares that the change uses in orange and
 its wires in red) by ``make metal-row-image``. The files under
 ``excerpts/`` are lines cut from the sign-off command's output.
@@ -418,3 +418,43 @@ its wires in red) by ``make metal-row-image``. The files under
      - 0 in every draw; 117 of 140 windows checked
      - n/a
      - README (Closed and open)
+   * - release 1.3: outline at growth 1.21, centre clock pin, first row on the balanced tree (plan's tap on node 1's net, BUFx16f)
+     - both
+     - partition and row routed, flat timing
+     - partition +12.4 (flow); row -47.5 (flow)
+     - n/a
+     - partition +6.5, row -37.8 (flow)
+     - 0
+     - n/a
+     - partition 52.1%, 3,070 hold-fix cells
+     - 2026-12-21-outline-52.rst, 2026-12-21-top-clock-tree.rst
+   * - release 1.3 trials: tap feed, tap repeater, spacing rule, paired root and nodes, BUFx12 tree cells, delay line set at SS and FF
+     - row
+     - routed, flat timing
+     - flat +39.2 to +55.1
+     - 0
+     - flat FF +7.2 to +8.6
+     - 0
+     - n/a
+     - n/a
+     - 2026-12-21-top-clock-tree.rst
+   * - release 1.3 stability pair: rows without and with the west-edge port buffers on one partition
+     - row
+     - routed, flat timing
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - pins moved at most 0.1 ps, top registers 1.0 ps
+     - 2026-12-21-top-clock-tree.rst
+   * - release 1.3: make -k -j 3 signoff, clean checkout of commit 17d6729
+     - both
+     - partition PASS, base OPEN, second floorplan's run not finished when the release landed; the metal plan stopped
+     - +17.8, +48.6
+     - 0
+     - +8.6, +3.9
+     - 0
+     - 0 (sign-off draws)
+     - partition 20,809 placed, 3,572.4 um2, 51.7%
+     - README (Targets and results)

@@ -5,42 +5,42 @@ opn_part,bench_link_rate_pct,100
 opn_part,bench_match_rate_pct,100
 opn_part,bench_pair_latency_cycles,6
 opn_part,bench_single_latency_cycles,6
-opn_part,cell_area_um2,3628.76
-opn_part,core_area_um2,13234
-opn_part,die_area_um2,13306.3
+opn_part,cell_area_um2,3572.42
+opn_part,core_area_um2,12457.2
+opn_part,die_area_um2,12527.1
 opn_part,excepted_endpoints,8
 opn_part,exceptions,5
-opn_part,hold_floor_ns,0.010007
-opn_part,hold_slack_ns,0.010007
+opn_part,hold_floor_ns,0.008618
+opn_part,hold_slack_ns,0.008618
 opn_part,max_delays_ns,0.2
 opn_part,period_ns,0.937
-opn_part,power_mw,23.1809
-opn_part,setup_floor_ns,0.018164
-opn_part,setup_slack_ns,0.018164
+opn_part,power_mw,23.0835
+opn_part,setup_floor_ns,0.017809
+opn_part,setup_slack_ns,0.017809
 opn_part,synth_cells,14334
 opn_part,timed_endpoints,26428
-opn_part,wire_length_um,239414
+opn_part,wire_length_um,239529
 opn_row,bench_cycles,2745
 opn_row,bench_link_rate_depth3_pct,100
 opn_row,bench_link_rate_pct,100
 opn_row,bench_match_rate_pct,100
 opn_row,bench_pair_latency_cycles,6
 opn_row,bench_single_latency_cycles,6
-opn_row,cell_area_um2,855.073
-opn_row,core_area_um2,118039
-opn_row,die_area_um2,118684
+opn_row,cell_area_um2,865.833
+opn_row,core_area_um2,111492
+opn_row,die_area_um2,112118
 opn_row,excepted_endpoints,298
 opn_row,exceptions,12
-opn_row,hold_floor_ns,0.00043
-opn_row,hold_slack_ns,0.00043
+opn_row,hold_floor_ns,0.003862
+opn_row,hold_slack_ns,0.003862
 opn_row,max_delays_ns,17.811
 opn_row,period_ns,0.937
-opn_row,power_mw,186.705
-opn_row,setup_floor_ns,0.011214
-opn_row,setup_slack_ns,0.011214
+opn_row,power_mw,185.741
+opn_row,setup_floor_ns,0.048632
+opn_row,setup_slack_ns,0.048632
 opn_row,synth_cells,3562
 opn_row,timed_endpoints,23601
-opn_row,wire_length_um,46774.5
+opn_row,wire_length_um,47357.7
 opn_row_eco,bench_cycles,2745
 opn_row_eco,bench_link_rate_depth3_pct,100
 opn_row_eco,bench_link_rate_pct,100

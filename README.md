@@ -20,141 +20,139 @@ on M1 to M5 alone.
 
 ![Row layout](runs/opn_row.png)
 
-**Status:** release 1.2. The partition `opn_part` is signed off (SIGNOFF
-PASS). The row `opn_row` is not, in any of its three revisions: each
-sign-off run is OPEN on three items. Two the sign-off command cannot judge
-at a row whose pins lie on its partitions' pins (one of them also holds 50
-west-edge ports whose buffering is open), and the third is the project's
-5 ps hold floor, missed by up to 4.6 ps. Every other check passes. See
-"Closed and open" below.
+**Status:** release 1.3. The partition `opn_part` is signed off (SIGNOFF
+PASS). The row `opn_row` is not: the base is OPEN on the two items that the
+sign-off command cannot judge at a row whose pins lie on its partitions'
+pins and on the project's 5 ps hold floor (+3.9 ps). The second floorplan's
+revision was built, but its sign-off run had not finished when this release
+landed. The metal revision did not build
+in this release: its plan stops on a tapped net that the base routes over
+M5. See "Closed and open" below.
 
 ## Targets and results
 
-Figures come from a clean checkout of commit 4ae5e6e beside the locked
-limits, built and signed off with `make -k -j 3 signoff` in 104 minutes
-(08:00 to 09:44 on this machine, with partition DRC draws running beside it): its four sign-off runs with `--record` (runs/signoff.csv,
-excerpts runs/excerpts/opn_part-signoff-6.txt, opn_row-signoff-6.txt, opn_row_eco-signoff-3.txt and opn_row_metal-signoff-2.txt) and its own checks. "Sign-off"
-is the `signoff` command's run; "flat" is the project's flat timing of the
-routed row with every partition's parasitics. Records:
-runs/2026-12-21-hold-recovery.rst and runs/2026-12-21-west-port-buffers.rst.
+Figures come from a clean checkout of commit 17d6729 beside the locked
+limits, built and signed off with `make -k -j 3 signoff` from 16:20 (the partition's
+and the base's sign-off runs had finished when this release landed, the
+second floorplan's had not), its
+sign-off runs with `--record` (runs/signoff.csv; excerpts
+runs/excerpts/opn_part-signoff-7.txt and opn_row-signoff-7.txt) and its own
+checks, which were run by hand in the
+same checkout (`make -k own-checks own-checks-eco own-checks-bad
+report-revision-budgets pin-orders`) because `make signoff` holds them
+behind the metal revision. "Sign-off" is the `signoff` command's run; "flat"
+is the project's flat timing of the routed row with every partition's
+parasitics. Records: runs/2026-12-21-outline-52.rst and
+runs/2026-12-21-top-clock-tree.rst.
 
 | target | specification | `opn_part` | `opn_row` base | second floorplan | metal revision |
 |---|---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 937 ps, slack >= 0; project floor 5 ps | +18.2 ps (sign-off) | +11.2 ps on the partition views (sign-off); flat +20.8 ps | +8.8 ps at the revision's budgets (sign-off); flat +18.0 ps | +8.8 ps at the revision's budgets (sign-off); flat +17.5 ps |
-| hold at SS and FF | slack >= 0; project floor 5 ps | +10.0 ps at FF, +32.9 ps at SS (sign-off) | **+0.4 ps** at FF (sign-off, floor missed); flat +8.5 ps at FF | **+0.9 ps** at FF (sign-off, floor missed); flat +8.3 ps at FF | **+0.8 ps** at FF (sign-off, floor missed); flat +8.3 ps at FF |
-| register port clock, scan shift | 5 ns, 10 ns | met (sign-off) | met (sign-off) | met (sign-off) | met (sign-off) |
-| port budgets | base: links 45%, PE ports and AXI4-Stream 40%, register port 35%; revision: links 55%, inject inputs 48% | partition times 55% and 48% (sdc passes) | base budgets (sdc passes) | revision's budgets, locked and held by the sdc check | as the second floorplan |
-| partition hold-fix cells | at most 3,500 (release 1.2) | 3,123 (scan 385, inputs 2,179, internal 559), against 5,801 (`make check-hold-cells`) | n/a | n/a | n/a |
-| outline | 12:1 strip; die at most 13,310 and 118,700 um2 (goals) | 133.92 x 99.36 um, 13,306 um2 | 1,194.48 x 99.36 um, 12.02:1, 118,684 um2 | the base's | the base's |
-| partition utilization | 52% (+-2 points, derived in doc/spec.rst) | **49.1%** (sign-off), below the band: the hold recovery took out 2.0 points of cells in the fixed outline | n/a | n/a | n/a |
-| channels | at most 12 um | n/a | 10.368 um | the base's | the base's |
-| SLVT share | at most 35% | 12.2% | 1.9% of its own cells, 11.9% of the row | 2.9% of its own cells, 11.9% of the row | 2.9%, 11.9% |
-| skew across the block | at most 100 ps | in the row's figure | 51.5 ps at SS, 40.5 ps at FF over every register and SRAM clock pin (flat) | 51.5 ps at SS, 40.1 ps at FF (flat) | 51.5 ps at SS, 40.0 ps at FF (flat) |
-| static IR drop | 1% per level | 0.45% (sign-off, estimate: typical-only SRAM model) | 0.69% (sign-off, estimate) | 0.69% (sign-off, estimate) | 0.69% (sign-off, estimate) |
-| power (sign-off, TT, sustained workload) | none | 23.18 mW: logic 3.15 mW (clock 1.00, sequential 1.27, combinational 0.88), SRAMs 20.03 mW | 186.70 mW: the top's logic 1.26 mW (clock 0.82, sequential 0.40, combinational 0.03) and eight partitions at 23.18 mW, so 26.5 mW of logic and 160.2 mW of SRAMs | 186.71 mW, the same split | 186.71 mW, the same split |
-| DRC, LVS | clean | pass (sign-off); DRC clean on 117 of 140 windows over the sign-off draw and 18 more (`make drc-draws`) | pass (sign-off); DRC clean on 240 of 1,200 windows (the sign-off draw), 73 of the 240 in the west region, channels and east region | pass (sign-off, 240 windows) | pass (sign-off, 240 windows) |
-| cells | about 205,000 placed; 24,000 and 12,500 (estimates) | 14,334 synthesized; 21,481 placed, 260 of them spare | 3,562 synthesized; 5,382 placed of its own, 120 spare; the row places 177,230, 86% of the estimate of 205,000, since the hold recovery took 3,061 cells out of each partition | 1 added, 103 resized and 1 moved of 5,383 top cells, 459 nets rerouted (sign-off figures) | no cell resized, moved or removed (sign-off `frozen`, `base_layers`); 3 spare tie-high cells newly connected count as added |
-| revision's own targets | AXI4-Stream pins on the north edge within 60 um of the west end; at most 3% of cells changed; metal only | n/a | west edge | 1.95% of the top's cells changed (sign-off goal, at most 3%); AXI4-Stream pins on the north edge (`make check-revision`) | masks M1 to M5 and V1 to V4 changed, V5 and above unchanged (sign-off `frozen` layers, 17 of 17, and `make metal-row`); 40 nets rerouted |
-| equivalence with the RTL | proved | sign-off equiv and rtl pass | sign-off equiv and rtl pass | `make equiv-row-eco` (partitions as boxes); sign-off equiv and rtl pass | `make equiv-row-metal` against the patched RTL (the unchanged netlist fails it); sign-off equiv and rtl pass |
-| link rate, match rate | 100% | 100, 100 (testbench) | 100, 100 (testbench) | the same RTL | 100, 100 (patched testbench) |
-| pair latency | at most 5 cycles from leaving the router | 3 cycles (RTL assertion and testbench) | inject pin to eject valid 6 cycles | the same | the same |
-| mutants, coverage | 85%/70% caught, 90% lines and branches | 30/30, 20/20; 99.1% lines, 99.3% branches | 29/30, 19/20; both survivors are equivalent at the row's ports (runs/2026-12-20-release.rst); 100% lines and branches | the same RTL | 29/30, 19/20, the same two survivors; 100% lines and branches |
+| core clock, setup at SS with 5% OCV | 937 ps, slack >= 0; project floor 5 ps | +17.8 ps (sign-off) | +48.6 ps on the partition views (sign-off); flat +55.1 ps | sign-off run not finished in this release | not built |
+| hold at SS and FF | slack >= 0; project floor 5 ps | +8.6 ps at FF (sign-off) | **+3.9 ps** at FF on the south link valids into partition 5 (sign-off, floor missed); flat +7.2 ps at FF | sign-off run not finished | not built |
+| register port clock, scan shift | 5 ns, 10 ns | met (sign-off) | met (sign-off); flat shift hold +33.5 ps at SS | not finished | not built |
+| port budgets | base: links 45%, PE ports and AXI4-Stream 40%, register port 35%; revision: links 55%, inject inputs 48% | partition times 55% and 48% (sdc passes) | base budgets (sdc passes) | revision's budgets, locked and held by the sdc check | not built |
+| top clock tree | partition pins within 5 ps; top registers within 5 ps of the partitions' registers; transitions at most 60 ps at SS, partition pins within 10 ps; stable within 2 ps | n/a | pins within 1.9 ps at SS and 1.4 ps at FF; top registers +1.5 and -2.3 ps; worst transition 55.1 ps, partition pins 40.1 to 41.5 ps; a rebuild with the port buffers moved the pins 0.1 ps and the top registers 1.0 ps (`make check-tree`, flat) | the base's tree | not built |
+| partition hold-fix cells | at most 3,500 | 2,584, against 3,123 in release 1.2 (`make check-hold-cells`) | n/a | n/a | n/a |
+| outline | 12:1 strip; die at most 13,000 and 116,400 um2 (goals) | 129.60 x 96.66 um, 12,527 um2 | 1,159.92 x 96.66 um, 12.00:1, 112,118 um2 | the base's | not built |
+| partition utilization | 52% (+-2 points) | 51.7% (`make check-outline`) | n/a | n/a | n/a |
+| channels | at most 12 um | n/a | 10.368 um | the base's | not built |
+| SLVT share | at most 35% | 11.9% | 1.7% of its own cells, 11.6% of the row | not read | not built |
+| skew across the block | at most 100 ps | in the row's figure | 54.3 ps at SS, 35.8 ps at FF over every register and SRAM clock pin (flat) | not read | not built |
+| static IR drop | 1% per level | pass (sign-off, estimate: typical-only SRAM model) | pass (sign-off, estimate) | not finished | not built |
+| power (sign-off, TT, sustained workload) | none | 23.08 mW: logic 3.05 mW, SRAMs 20.03 mW | 185.74 mW: the top's logic 1.10 mW and eight partitions at 23.08 mW, so 25.5 mW of logic and 160.2 mW of SRAMs | not finished | not built |
+| DRC, LVS | clean | pass (sign-off draw) | pass (sign-off draw of 240 windows) | not finished | not built |
+| cells | about 205,000 placed; 24,000 and 12,500 (estimates) | 14,334 synthesized; 20,809 placed (`make check-vt`); cell area 3,572.4 um2 (3,628.8 in release 1.2) | 3,562 synthesized; 5,590 placed of its own (5,382 in release 1.2), cell area 865.8 um2; the row places 172,062, 84% of the estimate of 205,000 | 46 of 5,590 top cells changed, 0.82% (the revision stage's count) | not built |
+| revision's own targets | AXI4-Stream pins on the north edge within 60 um of the west end; at most 3% of cells changed; metal only | n/a | west edge | 0.82% of the top's cells changed (stage count); AXI4-Stream pins on the north edge, east-most edge at 39.624 um (`make check-revision`) | **not built**: the plan stops on a tapped net routed over M5 |
+| equivalence with the RTL | proved | sign-off equiv and rtl pass | sign-off equiv and rtl pass | not run in this release | not built |
+| link rate, match rate | 100% | 100, 100 (testbench) | 100, 100 (testbench) | the same RTL | not built |
+| pair latency | at most 5 cycles from leaving the router | 3 cycles (RTL assertion and testbench) | inject pin to eject valid 6 cycles | the same | not built |
+| mutants, coverage | 85%/70% caught, 90% lines and branches | pass (sign-off) | pass (sign-off) | the same RTL | not built |
 
 Power. The sign-off command counts each SRAM at its Liberty clock-pin
 energy, charged on every clock edge whatever `ce_in` is (3.0 mW a macro at
 the workload), and the locked limits add 2 mW a macro on top, so that
-power and IR drop assume at least the specification's 2 mW per macro. A
-partition's 20.03 mW of SRAM power is therefore 12.03 mW of Liberty energy
-and 8 mW of that allowance, and its logic draws 3.15 mW.
+power and IR drop assume at least the specification's 2 mW per macro.
 
 ## Closed and open
 
 Closed:
 
-- RTL of every unit at full size, all 32 SRAMs. It was frozen at commit
-  1fccbfc and changed at commit 88e46bc for three faults that a second
-  review of the plan found. The second floorplan's revision changes no RTL;
-  the metal revision's change is a patch in `eco/metal/`.
-- The testbench (eleven runs, about 9 s in Verilator) passes in Verilator
-  and in the simulator and reads link_rate_pct and match_rate_pct at 100.
-  The patched testbench checks STATUS.alloc_failed and ID.version in its
-  errors and reg_reset runs, and fails on the released RTL. The three
-  Murphi models hold (`make model`).
+- RTL of every unit at full size, all 32 SRAMs (frozen at commit 1fccbfc,
+  changed at commit 88e46bc); the testbench, the Murphi models and the
+  metal revision's patch as in release 1.2.
 - The partition passes its whole sign-off run (SIGNOFF PASS,
-  runs/excerpts/opn_part-signoff-6.txt), with 3,123 hold-fix cells against
-  5,801 in release 1.1: the scan segments follow the clock leaves, the
-  library's delay cells serve hold repair, and the inputs' hold margins come
-  from flat timing of the row (runs/2026-12-21-hold-recovery.rst).
-- The second floorplan's setup at its budgets is +8.8 ps in sign-off,
-  against +0.4 ps in release 1.1.
-- Spare cells in both levels, the second floorplan's revision
-  (`make eco-row`) and the metal revision (`make metal-row`) as in release
-  1.1, rebuilt on this partition.
-- Hand-off views of both levels and all revisions (GDS, LEF, Liberty and
-  SPEF at SS, TT and FF, netlist, SDC of each mode), pin orders in
-  `doc/pins/`, the register map of each revision in doc/interface.rst and
-  integration notes in doc/integration.rst.
-- Own checks of each revision: scan shift through every chain (16 in the
-  partition, 9 in the row), no unknown control output after reset, SLVT
-  share, outline and channels, flat timing and skew with no unannotated
-  driver, the moved AXI4-Stream pins, the metal revision's masks and the
-  partition's hold-fix cells pass; the utilization check fails (open,
-  below). Each check fails on its bad input (`make own-checks-bad`,
-  `make equiv-row-metal-bad`).
+  runs/excerpts/opn_part-signoff-7.txt) on the new outline: 51.7% routed
+  utilization, 2,584 hold-fix cells, setup +17.8 ps and hold +8.6 ps
+  (runs/2026-12-21-outline-52.rst).
+- The top clock tree balanced by construction over the partitions' centre
+  pins, every target of the tree met in flat timing at SS and FF, and the
+  tree unmoved by the west-edge port buffers (runs/2026-12-21-top-clock-tree.rst).
+- West-edge port buffers: the row's port_buffers item lists the 7,360 north
+  and south ports alone (design review R21 closed). Every spare tie-high
+  cell of both levels drives a net of its own.
+- The base's setup in sign-off is +48.6 ps (+11.2 ps in release 1.2).
+- Hand-off views of the partition, the base and the second floorplan's
+  revision, pin orders in `doc/pins/`, integration notes.
+- Own checks of the base and the second floorplan's revision, run in the
+  release checkout: scan shift through every chain, no unknown control
+  output after reset, SLVT share, outline, utilization and channels, flat
+  timing and skew, the clock tree, the moved AXI4-Stream pins and the
+  partition's hold-fix cells pass. Each check fails on its bad input
+  (`make own-checks-bad`), but the utilization check's bad input of commit
+  17d6729 (the partition DEF without its hold cells) read 50.2%, inside the
+  band, and passed. The landing commit gives that check a DEF without its
+  SRAM macros (29.2%), which fails, and BAD_REST.
 
 Open (listed in `signoff/pending` where the sign-off command judges them;
 the row is **not signed off**):
 
-- Row parasitics, in all three revisions: the row's pins lie on the
-  partition pins, as planned, so the sign-off command finds 7,360 nets
-  without parasitics. This stays listed as a fault of the command (signoff
-  1.6d reads it as before), with the same run's routing and LVS and the
-  partition's own parasitics standing in.
-- Row port buffers, in all three revisions: 7,360 of the 7,410 listed ports
-  lie on partition pins, with their buffers inside the partition, which the
-  command does not look into. The other 50 are west-edge ports that drive
-  logic with no top-level buffer (design review R21). A flow that buffers
-  them was built and signed off for slack: its rebuilt top tree clocked
-  partitions 4 and 6 about 15 ps earlier, and the second floorplan's setup
-  fell to -23.9 ps, so it is not released (runs/2026-12-21-west-port-buffers.rst).
-  The spare tie-high cells' output nets, which would let the metal
-  configuration count added cells again, came with that rebuild and are not
-  released either; the metal goal still counts resized, moved and removed
-  cells, and `cells_added` reads 3.
-- The 5 ps hold floor at the row, in all three revisions: +0.4 ps on the
-  north link flits into partition 1 (second floorplan +0.9 ps). The
-  sign-off reads the row's inputs 17 ps worse at FF than flat timing, and
-  the top tree's partition pins spread by up to 17 ps at FF, the odd
-  partitions latest. Three attempts moved the miss to another input class
-  or partition (runs/2026-12-21-hold-recovery.rst).
-- The partition's utilization, 49.1% against the 52% +-2 points of the
-  spec: the outline was fixed at RTL freeze, and the hold recovery took out
-  264 um2 of cells. `make check-outline` fails on it.
+- Row parasitics and port buffers, in every revision: the row's north and
+  south pins lie on the partition pins, as planned, so the sign-off command
+  finds 7,360 nets without parasitics and the same 7,360 ports without a
+  top-level buffer. Both stay listed as faults of the command (signoff 1.6d
+  reads them as before), with the same run's routing and LVS and the
+  partition's own items standing in.
+- The 5 ps hold floor at the row: +3.9 ps at FF on the south link valids
+  into partition 5 at the base. The row's sign-off on the partition's views
+  reads the row's input classes 8 to 13 ps worse at FF than flat timing
+  (against 17 ps in release 1.2), and each rebuild of the partition with new
+  input margins moved its own clock tree by 14 to 20 ps, which the top
+  registers' delay line then had to follow. Three attempts are recorded in
+  runs/2026-12-21-top-clock-tree.rst.
+- The metal revision: its plan stops, because the net that it taps for
+  `reg_we` (the port buffer's output) takes a 0.1 um jog on M6 in this
+  base's routing, and the metal stage reroutes every tapped net on M2 to
+  M5, which would change a frozen mask. It was not built or signed off in
+  this release. Keeping the register port's logic below M6 in the base, or
+  keeping a tapped net's upper wires in the stage, would remove the cause;
+  neither was tried.
+- The top registers' delay line is set by hand for the partition's tree of
+  this build.
 - DRC is judged on a draw of 10 um windows weighted toward dense wiring.
-  Over the sign-off draw and 18 further
-  `--seed` draws of the partition (seeds 2 to 19, on the same GDS in a
-  second checkout), every window checked is clean, but 23 of the
-  partition's 140 windows are unchecked, mostly over the SRAMs where little
-  wiring draws them; the count estimates about 140 more draws for them. At
-  the row only the sign-off draw ran on this layout: 240 of 1,200 windows,
-  73 of the 240 in the west region, channels and east region. About 34
-  further row draws of half an hour each would be needed, and none ran in
-  this release.
+  On these layouts only the sign-off draws ran; no further `make
+  drc-draws` draw ran in this release.
 
-## Release 1.2
 
-Release 1.2 is the commit that carries this README. Against release 1.1
-(commit 5fa6263, which still builds):
+## Release 1.3
 
-- Hold-fix recovery in the partition: scan segments ordered by clock leaf
-  once the tree stands, shift-mode hold repaired at the flow's margin, the
-  library's delay cells for hold repair and SLVT delay-cell pads sized to
-  each input's miss, and input hold margins set from flat timing of the row
-  (none on the neighbour inputs). `make check-hold-cells` counts the cells
-  by cause, and `make report-delay-cells` writes the spec's table of delay
-  cells.
-- A 5 ps goal on every sign-off slack in every configuration.
-- The design review's findings R20 to R23 in doc/design_review.rst.
+Release 1.3 is the commit that carries this README. Against release 1.2
+(commit da2f73e, design of commit 4ae5e6e, which still builds):
+
+- The partition's outline is sized again for 52% from the growth measured
+  on release 1.2 (1.21): 129.600 x 96.660 um, and the row 1,159.920 x
+  96.660 um.
+- The partition's clock pin is at its centre on M5, with an opening in its
+  M5 routing and abstract, and the top's clock tree is balanced by
+  construction over the eight centre pins, with cells in the channels and
+  regions alone, a rule of double spacing on M6 and M7, and the top's
+  registers tapped at the leaf level. `make check-tree` checks its balance
+  and transitions from flat timing.
+- Every switching west-edge port of the row has a top-level buffer, and
+  every spare tie-high cell drives a net of its own; the metal plan taps
+  those nets and reads a tapped port behind its buffer.
+- The partition's input hold margins are set from flat timing of the new
+  row.
+- The design review's findings R24 to R27 in doc/design_review.rst.
 
 ## Building and testing
 
@@ -167,8 +165,8 @@ patched copy (lock, design, testbench, coverage and mutants), the
 partition's flow from synthesis through global placement with its
 floorplan and scan check, equivalence of the placed and stitched partition
 netlist with the RTL, and the early constraint check of every level and
-revision, side by side. A clean clone of commit 3444c0b ran it with an
-empty HOME in 14 minutes (815 s). Other targets:
+revision, side by side. A clean clone of commit 17d6729 ran it with an
+empty HOME in 23 minutes (1,408 s), beside the release run. Other targets:
 
 | target | what it does |
 |---|---|
@@ -179,6 +177,7 @@ empty HOME in 14 minutes (815 s). Other targets:
 | `make metal-row` | the metal revision from the second floorplan's routed row, with its GDS, views and changed masks |
 | `make equiv-row-eco`, `make equiv-row-metal` | proofs of the revisions' netlists against the RTL and the patched RTL |
 | `make pin-orders` | the pin order files in `doc/pins/` |
+| `make check-tree` | the balance and transitions of the row's top clock tree from flat timing at SS and FF (also part of the own checks) |
 | `make check-hold-cells` | the partition's hold-fix cells by cause, at most 3,500 (also part of the own checks) |
 | `make report-delay-cells` | the hold cells' delay at FF against SS, the table in doc/spec.rst |
 | `make drc-draws` | further DRC draws at both levels and the count of the windows they cover (outside `make signoff`) |
