@@ -130,12 +130,14 @@ def pins(path):
 
 # EDGE AND ORDER
 def edge_of(pin, die):
-    """The die edge that the pin's shapes touch."""
+    """The die edge that the pin's shapes touch, or inside for a pin within the die (the partition's clock)."""
     x0, y0, x1, y1 = pin.box()
     gaps = {"north": die[3] - y1, "south": y0 - die[1], "east": die[2] - x1, "west": x0 - die[0]}
     if min(gaps.values()) < 0:
         raise ReadError(f"pin {pin.name} reaches outside the die")
     touching = [edge for edge in EDGES if gaps[edge] == 0]
+    if not touching:
+        return "inside"
     if len(touching) != 1:
         raise ReadError(f"pin {pin.name} touches {len(touching)} die edges")
     return touching[0]
@@ -144,7 +146,7 @@ def edge_of(pin, die):
 def pin_order(path):
     """(edge, order, name, layers, x, y) of every signal pin, x and y in DEF units at the shape's centre."""
     units, die, _ = header(path)
-    by_edge = {edge: [] for edge in EDGES}
+    by_edge = {edge: [] for edge in EDGES + ("inside",)}
     for pin in pins(path).values():
         if pin.use in SUPPLY_USES:
             continue
@@ -153,8 +155,8 @@ def pin_order(path):
         x0, y0, x1, y1 = pin.box()
         by_edge[edge_of(pin, die)].append((pin, (x0 + x1) / 2, (y0 + y1) / 2))
     rows = []
-    for edge in EDGES:
-        along = 1 if edge in ("north", "south") else 2
+    for edge in EDGES + ("inside",):
+        along = 1 if edge in ("north", "south", "inside") else 2
         ranked = sorted(by_edge[edge], key=lambda item: (item[along], item[3 - along], item[0].name))
         for order, (pin, x, y) in enumerate(ranked, start=1):
             rows.append((edge, order, pin.name, " ".join(pin.layers()), x, y))
@@ -188,7 +190,7 @@ def main():
         lines.append(f"{edge},{order},{name},{layers},{micron(x, units)},{micron(y, units)}")
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text("\n".join(lines) + "\n")
-    counts = ", ".join(f"{edge} {sum(1 for row in rows if row[0] == edge)}" for edge in EDGES)
+    counts = ", ".join(f"{edge} {sum(1 for row in rows if row[0] == edge)}" for edge in EDGES + ("inside",))
     print(f"{args.out}: {len(rows)} pins ({counts})")
     return 0
 

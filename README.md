@@ -34,7 +34,8 @@ M5. See "Closed and open" below.
 Figures come from a clean checkout of commit 17d6729 beside the locked
 limits, built and signed off with `make -k -j 3 signoff` from 16:20 (the partition's
 and the base's sign-off runs had finished when this release landed, the
-second floorplan's had not), its
+second floorplan's had not; make had not ended, and will end non-zero
+because the metal revision stops), its
 sign-off runs with `--record` (runs/signoff.csv; excerpts
 runs/excerpts/opn_part-signoff-7.txt and opn_row-signoff-7.txt) and its own
 checks, which were run by hand in the
@@ -92,16 +93,23 @@ Closed:
   cell of both levels drives a net of its own.
 - The base's setup in sign-off is +48.6 ps (+11.2 ps in release 1.2).
 - Hand-off views of the partition, the base and the second floorplan's
-  revision, pin orders in `doc/pins/`, integration notes.
-- Own checks of the base and the second floorplan's revision, run in the
-  release checkout: scan shift through every chain, no unknown control
-  output after reset, SLVT share, outline, utilization and channels, flat
-  timing and skew, the clock tree, the moved AXI4-Stream pins and the
-  partition's hold-fix cells pass. Each check fails on its bad input
-  (`make own-checks-bad`), but the utilization check's bad input of commit
-  17d6729 (the partition DEF without its hold cells) read 50.2%, inside the
-  band, and passed. The landing commit gives that check a DEF without its
-  SRAM macros (29.2%), which fails, and BAD_REST.
+  revision, their pin orders in `doc/pins/` (written by `make pin-orders`'
+  script from the release checkout's DEFs; the partition's clock pin is
+  listed as inside the die, and the metal revision's file is still release
+  1.2's), integration notes.
+- Own checks of the base, run in the release checkout: scan shift through
+  every chain, no unknown control output after reset, SLVT share, outline,
+  utilization and channels, flat timing and skew, the clock tree and the
+  partition's hold-fix cells pass. Of the second floorplan's revision, scan
+  shift, unknowns after reset and the moved AXI4-Stream pins pass; its flat
+  timing and tree checks had not finished when this release landed. The
+  scan, unknowns and SLVT checks failed on their bad inputs. The
+  utilization check's bad input of commit 17d6729 (the partition DEF
+  without its hold cells) read 50.2%, inside the band, and passed; the
+  landing commit gives that check a DEF without its SRAM macros (29.2%),
+  which fails when run by hand. The remaining bad inputs (outline, hold
+  cells, flat timing, skew, parasitics, tree, revision) had not run again
+  on these layouts when this release landed.
 
 Open (listed in `signoff/pending` where the sign-off command judges them;
 the row is **not signed off**):
