@@ -127,6 +127,10 @@ the row is **not signed off**):
   input margins moved its own clock tree by 14 to 20 ps, which the top
   registers' delay line then had to follow. Three attempts are recorded in
   runs/2026-12-21-top-clock-tree.rst.
+- The second floorplan's revision was built (46 of the top's 5,590 cells
+  changed by the revision stage's count, the AXI4-Stream pins on the north
+  edge within 60 um of the west end), but its sign-off run, its flat
+  timing and its proof had not finished when this release landed.
 - The metal revision: its plan stops, because the net that it taps for
   `reg_we` (the port buffer's output) takes a 0.1 um jog on M6 in this
   base's routing, and the metal stage reroutes every tapped net on M2 to
