@@ -38,6 +38,7 @@ module opn_reg_front (
 
   state_t      state_q;
   logic        armed_q;          // reg_req seen low during or since reset
+  logic        dropped_q;        // reg_req seen low while the access is in the core
   logic        reset_last_q;     // front end in reset in the previous cycle
   logic        capture;
   logic        abort;
@@ -105,6 +106,7 @@ module opn_reg_front (
     if (!front_rst_n) begin
       state_q <= IDLE;
       armed_q <= ~reg_req | (armed_q & reset_last_q);
+      dropped_q <= 1'b0;
       req_q   <= 1'b0;
       ack_q   <= 1'b0;
       rdata_q <= '0;
@@ -128,21 +130,36 @@ module opn_reg_front (
             end
             state_q <= DONE;
           end else if (capture) begin
+            dropped_q <= 1'b0;
             state_q <= ISSUE;
           end
         end
         ISSUE: begin
+          if (!reg_req) begin
+            dropped_q <= 1'b1;
+          end
           if (core_ready && !ack_seen) begin
             req_q   <= 1'b1;
             state_q <= WAIT;
           end
         end
+        // An access that the host dropped still completes in the core. Its
+        // answer is loaded without reg_ack, and the front end returns to IDLE
+        // at once, so that a request raised meanwhile is captured as a new
+        // access.
         WAIT: begin
+          if (!reg_req) begin
+            dropped_q <= 1'b1;
+          end
           if (ack_seen) begin
             rdata_q <= core_rdata;
-            ack_q   <= reg_req;
             req_q   <= 1'b0;
-            state_q <= DONE;
+            if (dropped_q || !reg_req) begin
+              state_q <= IDLE;
+            end else begin
+              ack_q   <= 1'b1;
+              state_q <= DONE;
+            end
           end else if (!core_ready) begin
             req_q   <= 1'b0;
             state_q <= ISSUE;
@@ -174,6 +191,8 @@ module opn_reg_front (
     $fell(ack_q) |-> $past(!reg_req));
   a_request_after_ack_low : assert property (@(posedge reg_clk) disable iff (!front_rst_n)
     $rose(req_q) |-> $past(!ack_seen && core_ready));
+  a_no_ack_after_drop : assert property (@(posedge reg_clk) disable iff (!front_rst_n)
+    (state_q == WAIT && dropped_q) |=> !ack_q);
   a_hold_stable : assert property (@(posedge reg_clk) disable iff (!front_rst_n)
     req_q |-> ($stable(hold_we_q) && $stable(hold_addr_q) && $stable(hold_wdata_q)));
 
