@@ -130,7 +130,8 @@ module opn_axis_in
     end
   end
 
-  assign s_axis_tready = ready_q;
+  // Ready is low from the moment reset asserts, before the next clock edge.
+  assign s_axis_tready = ready_q & rst_n;
   assign link_flit = out_flit_q;
   assign link_valid = out_valid_q;
   assign keep_error = keep_error_q;
