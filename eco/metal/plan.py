@@ -278,13 +278,13 @@ def main():
         cells.append(cell)
         print(f"INFO {output} = {function}({', '.join(nets)}) on {cell}")
 
-    # alloc_failed, next state: (waiting & done & read & fail | q & ~clear) & core running
+    # alloc_failed, next state: (done & read & fail | q & ~clear) & core running. The allocator's own done
+    # and result decide, not the handshake state, which a register port reset clears while the ALLOC runs.
     gate("metal_status3_clear", "nor2", [status_write_n, qn("u_reg_core.cmd_wdata_q[3]")], status_place)
     gate("metal_status3_keep", "nor2", [flop_qn, "metal_status3_clear"], status_place)
-    gate("metal_wait_done", "nor2", [qn("u_reg_core.state_q[1]"), qn("u_reg_core.u_alloc.done_q")], status_place)
-    gate("metal_not_read_idle", "nand2", [qn("u_reg_core.state_q[0]"), qn("u_reg_core.cmd_we_q")], status_place)
-    gate("metal_read_fail", "nor2", ["metal_not_read_idle", qn("u_reg_core.u_alloc.fail_q")], status_place)
-    gate("metal_status3_held", "ao22", ["metal_wait_done", "metal_read_fail", "metal_status3_keep", "HIGH"],
+    gate("metal_done_fail", "nor2", [qn("u_reg_core.u_alloc.done_q"), qn("u_reg_core.u_alloc.fail_q")],
+         status_place)
+    gate("metal_status3_held", "ao22", ["metal_done_fail", qn("u_reg_core.cmd_we_q"), "metal_status3_keep", "HIGH"],
          status_place)
     gate("metal_status3_next", "and2", ["metal_status3_held", core_running], status_place)
     connections.append((flop, "D", "metal_status3_next"))

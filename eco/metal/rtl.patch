@@ -37,7 +37,7 @@
        A_LIMIT:  read_word = {26'd0, limit_q};
        A_MASK:   read_word = {24'd0, mask_q};
        A_QUOTA:  read_word = {16'd0, quota_q};
-@@ -194,13 +195,16 @@
+@@ -194,13 +195,18 @@
  
    // CONTROL REGISTERS
    // A new event sets its STATUS bit even in the cycle of a clear.
@@ -46,8 +46,10 @@
 +  assign status_clear = (write_exec && cmd_addr_q == A_STATUS) ? cmd_wdata_q[3:0] : 4'd0;
 +  assign status_set = {alloc_refused, keep_error, free_error, split_refused};
 +
-+  // Only an ALLOC waits for the allocator with a read.
-+  assign alloc_refused = (state_q == WAIT) & alloc_done & ~cmd_we_q & alloc_fail;
++  // Only an ALLOC starts the allocator with a read, and no command is
++  // captured while it is busy, so the captured command still names the
++  // ALLOC when it is done, even after a register port reset.
++  assign alloc_refused = alloc_done & ~cmd_we_q & alloc_fail;
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
