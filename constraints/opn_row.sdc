@@ -71,15 +71,18 @@ proc port_budget {clock_words clock_period direction percent patterns} {
 }
 
 # The base revision's budgets are the specification's: mesh links 45%, PE ports and AXI4-Stream 40%, register port
-# 35%. The second floorplan's revision restates the mesh links and inject inputs in its own file. Shift mode gives
+# 35%. The credit inputs, which the revision's script cannot restructure, hold the revision's 55% from the base on
+# (the plan, Router). The second floorplan's revision restates the mesh links and inject inputs in its own file. Shift mode gives
 # every port 40%.
 if {$sdc_mode eq "func"} {
   set link_percent 45
+  set credit_percent 55
   set inject_percent 40
   set pe_percent 40
   set reg_percent 35
 } else {
   set link_percent 40
+  set credit_percent 40
   set inject_percent 40
   set pe_percent 40
   set reg_percent 40
@@ -87,7 +90,7 @@ if {$sdc_mode eq "func"} {
 
 # NORTH AND SOUTH LINKS
 port_budget $clk_reference $clk_period input $link_percent {nlink_in_* slink_in_*}
-port_budget $clk_reference $clk_period input $link_percent {nlink_out_credit* slink_out_credit*}
+port_budget $clk_reference $clk_period input $credit_percent {nlink_out_credit* slink_out_credit*}
 port_budget $clk_reference $clk_period output $link_percent {nlink_* slink_*}
 
 # INJECT
