@@ -30,6 +30,40 @@ dict for {layers names} $layered_nets {
   tool_net_layers $names $layers
 }
 
+# WEST REGION NETS
+# Signal nets that lie wholly in the west region (bridge, allocator,
+# register port) stay on M2 to M5, so that the metal revision can tap any
+# of them without a change to M6 or above.
+set west_layers M2-M5
+proc west_region_nets {tree_nets} {
+  set block [ord::get_db_block]
+  set limit [expr {round($::west_region * [$block getDbUnitsPerMicron])}]
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net getName] in $tree_nets} {
+      continue
+    }
+    set pins [concat [$net getITerms] [$net getBTerms]]
+    if {$pins eq {}} {
+      continue
+    }
+    set inside 1
+    foreach pin $pins {
+      if {[[$pin getBBox] xMax] > $limit} {
+        set inside 0
+        break
+      }
+    }
+    if {$inside} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+set west_nets [west_region_nets $tree_nets]
+puts "west region: [llength $west_nets] nets on $west_layers"
+tool_net_layers $west_nets $west_layers
+
 # GLOBAL ROUTE
 # No overflow is accepted here: a congested global route only gets worse
 # in detailed routing.
@@ -47,6 +81,9 @@ repair_timing -hold -hold_margin $hold_margin
 keep_port_buffers $port_buffer buffer $partition_ports
 
 detailed_placement
+set west_nets [west_region_nets $tree_nets]
+puts "west region after repair: [llength $west_nets] nets on $west_layers"
+tool_net_layers $west_nets $west_layers
 global_route -end_incremental -congestion_report_file $reports_dir/5_route_congestion.rpt
 
 # ANTENNAS
