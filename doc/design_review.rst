@@ -96,7 +96,7 @@ frozen RTL and were fixed there.
      - Eject FIFOs of four entries, and the dequeue rule counts against four. One PE then takes one word a cycle.
      - testbench run ``workload``: the one-PE rate, and ``match_rate_pct`` reports the lower of the rotating and the one-PE rate; run ``latency``: ``ej_ready`` held low with a full FIFO while more pairs arrive, and the per-PE room count. Model ``model/match_pipe.m``
    * - R12
-     - A PE that finishes injecting before it takes the next word runs a 32-leaf fan-out of bypass tokens to itself. The path back to it holds about 19 words at depth 4, the tree needs 32, and the PE waits for ``inj_ready`` while the mesh waits for ``ej_ready``.
+     - A PE that finishes injecting before it takes the next word runs a 32-leaf fan-out of bypass tokens to itself. The path back to it holds at most 16 words at depth 4, the tree needs 32, and the PE waits for ``inj_ready`` while the mesh waits for ``ej_ready``.
      - high
      - The interface requires a PE to take eject words whatever ``inj_ready`` is, and to hold the tokens it has produced. The specification derives the storage the mesh provides and leaves the rest to the program.
      - testbench run ``fanout``: a PE model that turns each bypass word into two tokens for itself completes the tree with ``ej_ready`` independent of ``inj_ready``

@@ -209,17 +209,18 @@ Port budgets
 Input and output delays count from the mean clock arrival at the registers,
 as a share of the period of the port's clock.
 
-==================================================  ============  ============
-ports                                               base          revision
-==================================================  ============  ============
-``nlink_*``, ``slink_*`` (flits, valids, credits)   45%           55%
-``inj_data*``, ``inj_valid*``                       40%           48%
-``inj_ready``, ``ej_*``                             40%           40%
-``s_axis_*``, ``m_axis_*``                          40%           40%
-register port (``reg_clk``)                         35%           35%
-``row_id``, scan, test mode                         40%           40%
-scan shift, every port                              40% of 10 ns  40% of 10 ns
-==================================================  ============  ============
+=========================================================  ============  ============
+ports                                                      base          revision
+=========================================================  ============  ============
+``nlink_*``, ``slink_*`` (flits, valids, ``*_in_credit``)  45%           55%
+``nlink_out_credit``, ``slink_out_credit``                 55%           55%
+``inj_data*``, ``inj_valid*``                              40%           48%
+``inj_ready``, ``ej_*``                                    40%           40%
+``s_axis_*``, ``m_axis_*``                                 40%           40%
+register port (``reg_clk``)                                35%           35%
+``row_id``, scan, test mode                                40%           40%
+scan shift, every port                                     40% of 10 ns  40% of 10 ns
+=========================================================  ============  ============
 
 Clock at the row's pin
 ======================

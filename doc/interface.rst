@@ -5,8 +5,8 @@ Chinchilla-OPN ports and registers
 A row is seen through its PE ports, its mesh links to the rows above and
 below, an AXI4-Stream pair at its west end, a register port, and its clock,
 reset and test pins. Every port of the core domain is timed on ``clk``, and
-every output of the core comes from a register (``inj_ready`` is also gated
-with the reset).
+every output of the core comes from a register (``inj_ready`` and
+``s_axis_tready`` are also gated with the reset).
 
 Ports of ``opn_row``
 ====================
@@ -41,13 +41,13 @@ port                  dir  width    edge                  clock    budget (base,
 ``nlink_in_credit``   out  8        north                 clk      45%, 55%
 ``nlink_out_flit``    out  8 x 64   north                 clk      45%, 55%
 ``nlink_out_valid``   out  8        north                 clk      45%, 55%
-``nlink_out_credit``  in   8        north                 clk      55%, 55%
+``nlink_out_credit``  in   8        north                 clk      55%
 ``slink_in_flit``     in   8 x 64   south                 clk      45%, 55%
 ``slink_in_valid``    in   8        south                 clk      45%, 55%
 ``slink_in_credit``   out  8        south                 clk      45%, 55%
 ``slink_out_flit``    out  8 x 64   south                 clk      45%, 55%
 ``slink_out_valid``   out  8        south                 clk      45%, 55%
-``slink_out_credit``  in   8        south                 clk      55%, 55%
+``slink_out_credit``  in   8        south                 clk      55%
 ``s_axis_tdata``      in   128      west, revision north  clk      40%
 ``s_axis_tkeep``      in   16       west, revision north  clk      40%
 ``s_axis_tlast``      in   1        west, revision north  clk      40%
@@ -76,24 +76,24 @@ Ports of ``opn_part``
 =====================
 
 The partition's north and south pins are the row's pins, with the row's
-budgets. Its east and west ports meet the neighbouring partition across a
-channel, and each end gets 55% outside in both revisions. Lanes are as in the
-row, with four PE ports per partition.
+budgets. Its east and west link and chain ports meet the neighbouring
+partition across a channel, and each end gets 55% outside in both revisions.
+Lanes are as in the row, with four PE ports per partition.
 
 ====================  ===  ======  ============  ======  =================================================
 port                  dir  width   edge          clock   budget (base, revision)
 ====================  ===  ======  ============  ======  =================================================
 ``clk``               in   1       west, middle          core clock
 ``rst_n``             in   1       west          none    raw core reset, into the synchronizer and through
-``rst_n_out``         out  1       east          none    ``rst_n`` passed through, at most 100 ps
+``rst_n_out``         out  1       east          none    ``rst_n`` passed through, at most 200 ps
 ``scan_en``           in   1       west          static  constant in each mode
 ``test_mode``         in   1       west          static  constant in each mode
 ``scan_en_out``       out  1       east          static  ``scan_en`` passed through
 ``test_mode_out``     out  1       east          static  ``test_mode`` passed through
-``scan_east_in``      in   8       west          shift   55% of 10 ns
-``scan_east_out``     out  8       east          shift   55% of 10 ns
-``scan_west_in``      in   8       east          shift   55% of 10 ns
-``scan_west_out``     out  8       west          shift   55% of 10 ns
+``scan_east_in``      in   8       west          shift   40% of 10 ns
+``scan_east_out``     out  8       east          shift   40% of 10 ns
+``scan_west_in``      in   8       east          shift   40% of 10 ns
+``scan_west_out``     out  8       west          shift   40% of 10 ns
 ``inj_data``          in   4 x 64  north         clk     40%, 48%
 ``inj_valid``         in   4       north         clk     40%, 48%
 ``inj_ready``         out  4       north         clk     40%
@@ -144,7 +144,10 @@ may change at any time.
   also gated with the partition's synchronized reset, so it falls as soon as
   ``rst_n`` falls, without waiting for an edge, and a push in the cycle in
   which the reset asserts is never accepted. It rises 2 cycles after
-  ``cfg_in_valid`` is high at the partition.
+  ``cfg_in_valid`` is high at the partition. After a core reset the head of
+  the configuration chain is valid from cycle 1, so partition *i* holds a
+  valid word from cycle *i* + 2 and raises ``inj_ready`` in cycle *i* + 3
+  (cycles as under Mesh links, with the synchronizers releasing together).
 * ``ej_valid`` is high while the eject FIFO of that PE holds a word. It rises
   3 cycles after the token leaves the matching unit's input queue when the
   FIFO was empty. The FIFO has four entries, and a PE that holds ``ej_ready``
@@ -198,15 +201,16 @@ Lane 0 (``tdata[63:0]``, ``tkeep[7:0]``) enters the mesh before lane 1
 (``tdata[127:64]``, ``tkeep[15:8]``).
 
 * ``s_axis_tready`` comes from a register. It is high when fewer than two
-  beats will be held after the current cycle. It is low during the core reset
-  and rises at the first edge after the release.
+  beats will be held after the current cycle. It is gated with the
+  synchronized reset, so it is low from the assertion of ``rst_n``, and it
+  rises at the first edge after the release.
 * A lane is used when its eight ``tkeep`` bits are all set. A lane with some
-  but not all set is dropped, and STATUS.axis_keep_error is set 2 cycles after
-  the beat is accepted. A beat with ``tkeep`` 0 is accepted and dropped with
-  no error.
+  but not all set is dropped, and STATUS.axis_keep_error reads 1 from the
+  second cycle after the edge that accepts the beat. A beat with ``tkeep`` 0
+  is accepted and dropped with no error.
 * The bridge sends the tokens to partition 0's west input one a cycle, lane 0
   first, under credits. Its counter resets to 0. The first token is on the
-  link in the cycle after the edge that accepts its beat.
+  link in the second cycle after the edge that accepts its beat.
 * With two-lane beats at full rate, ``s_axis_tready`` is high every other
   cycle.
 
@@ -272,7 +276,10 @@ edge.
 * ``reg_rdata`` keeps its value after ``reg_ack`` falls, and is 0 after a
   register port reset.
 * If the host lowers ``reg_req`` before ``reg_ack`` rises, the access still
-  completes inside the row, but no ``reg_ack`` is raised.
+  completes inside the row, but no ``reg_ack`` is raised. ``reg_rdata`` then
+  shows the abandoned access's answer, with ``reg_ack`` low, until the next
+  access is answered. The next access is served normally, even one raised
+  before the abandoned access's answer arrived.
 * The core acknowledges a CLEAR write 272 ``clk`` cycles after it executes
   it, where a plain write is acknowledged at the execute edge. ``reg_ack``
   therefore rises about 255 ns (51 ``reg_clk`` cycles) later than for a plain
@@ -383,16 +390,16 @@ Core reset (``rst_n``) alone:
      - during the reset
      - after the release
    * - ``inj_ready``
-     - 0, falling as soon as ``rst_n`` falls
+     - 0 from the assertion of ``rst_n``
      - 0 until the partition's configuration word is valid, then high while the FIFO has room
    * - ``ej_valid``
-     - 0
+     - 0 from the first ``clk`` edge of the reset
      - 0 until a word arrives, with ``seq`` starting at 0
    * - link ``*_out_valid``
-     - 0
+     - 0 from the first ``clk`` edge of the reset
      - 0 until the neighbour returns credits, from its cycle 16
    * - link ``*_in_credit``
-     - 0
+     - 0 from the first ``clk`` edge of the reset
      - start credits as given under Mesh links
    * - link ``*_in_valid``
      - flits are not written
@@ -402,12 +409,12 @@ Core reset (``rst_n``) alone:
      - counted
    * - local output to the matching unit
      - no credits
-     - start credits after the store clear, one a cycle after edges 256 to 261 (edge 0 is the first with the partition's reset released), so tokens for the local PEs wait in the router
+     - start credits after the store clear, in cycles 257 to 262 (cycles as under Mesh links), so tokens for the local PEs wait in the router
    * - ``s_axis_tready``
-     - 0
+     - 0 from the assertion of ``rst_n``
      - rises at the first edge after the release, and tokens wait in the bridge until partition 0 returns credits
    * - ``m_axis_tvalid``
-     - 0
+     - 0 from the first ``clk`` edge of the reset
      - 0 until a host token arrives
    * - register port, ID
      - answered, bit 0 = 1
@@ -433,10 +440,10 @@ Register port reset (``reg_rst_n``) alone:
      - during the reset
      - after the release
    * - ``reg_ack``
-     - 0, the pending access gets no ``reg_ack``
+     - 0 from the first ``reg_clk`` edge of the reset, and the pending access gets no ``reg_ack``
      - normal, and a request raised in the first ``reg_clk`` cycle after the release is served if ``reg_req`` was low in a cycle of the reset. A request held high through the whole reset is aborted and gets ``reg_ack`` at once, as given below.
    * - ``reg_rdata``
-     - 0
+     - 0 from the first ``reg_clk`` edge of the reset
      - normal, 0xFFFF_FFFF for a request held through the reset
    * - ID.aborted
      - 0
@@ -462,7 +469,10 @@ pass the request to the core, and it sets ID.aborted. ``reg_ack``
 falls at the first edge that samples ``reg_req`` low, as for any access, and
 the next request is served normally. An aborted ALLOC reads as a failure.
 Whether the core had acted on the access before the reset is not known to the
-host.
+host. At power-up the front end's record of a low ``reg_req`` has no defined
+value, so a request held high from power-up through the first register port
+reset is either aborted or served once, and gets exactly one ``reg_ack``
+either way.
 
 Software that resets the register port alone, or that sees an aborted access,
 reads LIVE to recover a lost ALLOC and frees an orphaned ID with FREE before
@@ -521,10 +531,14 @@ Router
   local input first after reset. Priority moves to the port after the one
   served only when the granted flit is sent. The order within one input is
   kept.
-* Among the four inject FIFOs of a partition, a round-robin stage chooses, in
-  the order 0 to 3 with FIFO 0 first after reset. It moves on only when the
-  local input dequeues and does not look at credits, so a FIFO whose output
-  has no credit holds the other three until it is served.
+* Among the four inject FIFOs of a partition, a round-robin stage takes the
+  first non-empty FIFO in the cyclic order 0 to 3 after the last one served
+  (FIFO 0 first after reset). Its pointer moves only when the local input
+  dequeues, and it does not look at credits. A FIFO whose head waits for a
+  credit therefore holds the FIFOs after it, but one that fills between the
+  pointer and the waiting FIFO is taken first. For example, after reset FIFO
+  1's head waits for a south link credit. FIFO 0 then takes a token for its
+  own partition, and that token is delivered while FIFO 1 still waits.
 
 Register port and allocator
 ---------------------------

@@ -190,10 +190,12 @@ Arbitration
 The allocator is separable.
 
 * The input stage picks one of the four inject FIFOs as the head of the local
-  input. It takes them in the order 0, 1, 2, 3 by round robin, starting with
-  FIFO 0 after reset, and moves on only when the local input dequeues. It does
-  not look at credits, so a FIFO whose output has no credit holds the local
-  input until it is served. The four inject FIFOs share one flit a cycle.
+  input. It takes the first non-empty FIFO in the cyclic order 0, 1, 2, 3
+  after the last one served (FIFO 0 first after reset), and moves its pointer
+  only when the local input dequeues. It does not look at credits, so a FIFO
+  whose head waits for a credit holds the FIFOs after it, while one that
+  fills between the pointer and the waiting FIFO is taken first. The four
+  inject FIFOs share one flit a cycle.
 * Each output then chooses among its five inputs by round robin in the order
   local, north, south, east, west (ports 0 to 4). The local input has
   priority after reset. After a grant whose flit is sent, priority moves to
@@ -438,15 +440,15 @@ port of its own partition, these are:
 place                                           tokens
 ==============================================  ======
 inject FIFO                                     6
-local output register of the router             1
-matching input queue                            6
-M1 and M2                                       2
-eject FIFO                                      4
-total                                           19
+local output register and matching input queue  6
+M1, M2 and eject FIFO                           4
+total                                           16
 ==============================================  ======
 
-Every mesh hop on the way adds an output register and an input buffer, 7
-tokens.
+Under the credits an output register and the buffer it feeds hold at most
+``DEPTH`` tokens together, and under the dequeue rule the eject FIFO, M1 and
+M2 hold at most four words for one PE. Every mesh hop on the way adds an
+output register and an input buffer, 6 tokens.
 
 A program can have more tokens outstanding than that. Take a fan-out tree in
 which every SINGLE word that a PE takes makes it inject two bypass tokens. A
@@ -455,7 +457,7 @@ every live context that runs such a tree. Over the mesh there are at most two
 live contexts per class, so at most 2^(*s* + 1) contexts (16 at split 3), and
 never more than eight times LIMIT. If a PE made ``ej_ready`` wait until its
 own injections were accepted, the loop would fill and the row would stop for
-good once the outstanding tokens passed the 19 (or more with hops) that the
+good once the outstanding tokens passed the 16 (or more with hops) that the
 network holds.
 
 The PE must therefore take eject words independently of ``inj_ready`` and keep
@@ -477,7 +479,10 @@ The clear bit is high in a stage for one cycle per CLEAR write.
 
 The valid bit resets to 0 in every stage. Until its stage holds a valid word, a
 partition keeps ``inj_ready`` low and returns no credits, so no token is ever
-routed with a reset value of the row or column.
+routed with a reset value of the row or column. After a core reset the head's
+valid bit is 1 from cycle 1, so partition *i* holds a valid word from cycle
+*i* + 2 and raises ``inj_ready`` in cycle *i* + 3 (cycles as under Mesh links
+in ``interface.rst``, with the synchronizers releasing together).
 
 The status chain runs east to west. Each stage outputs, from a register, the
 sum of its east input and its own counters: entries (14 bits over the row) and
@@ -680,10 +685,11 @@ A core reset alone (``rst_n`` low, ``reg_rst_n`` high) has these effects.
 * Every core register returns to its reset value, the allocator and its
   allocations included, and the partitions are reset too. Every token in the
   row is lost, as in the rest of the mesh, which resets with it.
-* Every core port is closed. ``inj_ready`` falls at once with the
-  synchronized reset. ``ej_valid``, the link valids and credits,
-  ``s_axis_tready`` and ``m_axis_tvalid`` are 0, and link flits that arrive
-  are not written.
+* Every core port is closed. ``inj_ready`` and ``s_axis_tready`` are gated
+  with the synchronized reset and fall at the assertion of ``rst_n``.
+  ``ej_valid``, the link valids and credits and ``m_axis_tvalid`` come from
+  registers with synchronous reset and fall at the first ``clk`` edge of the
+  reset. Link flits that arrive are not written.
 * The front end keeps running. The ID register is answered with bit 0 set from
   the assertion until two ``reg_clk`` edges after ``rst_n`` rises.
 * An access to any other address is held without acknowledge and issued once
@@ -700,8 +706,9 @@ A core reset alone (``rst_n`` low, ``reg_rst_n`` high) has these effects.
 A register port reset alone (``reg_rst_n`` low, ``rst_n`` high) has these
 effects.
 
-* The front end is cleared. ``reg_ack`` and ``reg_rdata`` are 0, and the
-  pending access gets no acknowledge during the reset.
+* The front end is cleared. ``reg_ack`` and ``reg_rdata`` fall to 0 at the
+  first ``reg_clk`` edge of the reset, and the pending access gets no
+  acknowledge during the reset.
 * The core sees the reset through its own synchronizer and drops its
   acknowledge and its record of having seen the request low. If it had
   already captured the command, the command completes (an ALLOC commits, a
@@ -720,7 +727,10 @@ effects.
   and ``reg_rdata`` = 0xFFFF_FFFF, does not pass it to the core, and sets
   ID.aborted. An ALLOC answered this way reads as a failure. The host
   cannot tell whether the core acted on the access before the reset, so
-  software reads LIVE and frees an orphaned ID with FREE.
+  software reads LIVE and frees an orphaned ID with FREE. The front end's
+  record of a low ``reg_req`` has no defined value at power-up, so a request
+  held high from power-up through the first register port reset is either
+  aborted or served once, with exactly one acknowledge either way.
 
 No port accepts a transfer while the logic behind it is in reset. The port by
 port behaviour is tabulated in ``interface.rst``.
@@ -1106,9 +1116,8 @@ the mean clock arrival at the port registers. The inside gets the rest, less
 
 Mesh link flits and inject inputs are written into registers next to their
 pins, and every output comes straight from a register, because the revision
-raises their budgets. The credit input is the exception. It is constrained at
-the revision's 55% from the base revision on, because the ECO cannot
-restructure it.
+raises their budgets. The credit input is the exception, and it takes the
+revision's 55% in the base too, because the ECO cannot restructure it.
 
 Partition budgets
 -----------------
@@ -1121,16 +1130,17 @@ ends must fit in one cycle. Each end gets 45% of the period inside (55%
 outside), in both revisions. The two ends then use 90%, and the remaining
 94 ps, plus the 28 ps of uncertainty that the flat path pays only once, cover
 the channel wire, the clock skew between the two partitions and the derates on
-the unshared branches of the top tree. The chains and the scan segments
-between partitions follow the same rule: 55% outside at each end, of 937 ps
-for the configuration and status chains and of 10 ns for scan.
+the unshared branches of the top tree. The configuration and status chains
+follow the same rule. The scan segments get 40% of 10 ns outside at each end
+in shift, as the row's scan ports do.
 
-The raw ``rst_n`` reaches every synchronizer of the row within one clock
-period (937 ps), so releases differ by at most a cycle or two. A partition's
-feed-through from ``rst_n`` to ``rst_n_out`` takes at most 100 ps. The
-crossings between ``clk`` and ``reg_clk`` (the two levels and the held
-address, data and read data) are bounded to 937 ps with no hold check, because
-the handshake holds the data for at least two cycles of the capturing clock.
+The raw ``rst_n`` is bounded to two clock periods (1,874 ps) from the row's
+pin to every synchronizer, well inside the 16 cycles that a receiver waits
+before its first start credit, and to 200 ps from a partition's ``rst_n`` to
+its synchronizer and to ``rst_n_out``. The crossings between ``clk`` and
+``reg_clk`` (the two levels and the held address, data and read data) are
+bounded to 937 ps with no hold check, because the handshake holds the data
+for at least two cycles of the capturing clock.
 
 Matching cycle
 --------------
@@ -1274,11 +1284,10 @@ routed base decide. Its netlist is proved equivalent to the frozen
 RTL and signed off again.
 
 The base is built for this. Link and inject inputs land in registers next to
-their pins, after the route logic of the header for the link flits, outputs
-leave from registers, and the credit paths already meet 55%. The moved
-AXI4-Stream pins go on the top's own north edge (40 um): their 294 pins need
-15% of the 1,944 tracks there on M3 and M5, and the logic behind them already
-sits in the north-west corner.
+their pins, after the route logic of the header for the link flits, and
+outputs leave from registers. The moved AXI4-Stream pins go on the top's own
+north edge (40 um): their 294 pins need 15% of the 1,944 tracks there on M3
+and M5, and the logic behind them already sits in the north-west corner.
 
 At the row, an input from a row pin counts from the top's registers, and
 the derates over the shared trunk cost it about 48 ps more than the
