@@ -17,15 +17,17 @@ from netlist_logic import Cone, Netlist, fanin, platform_liberty, read_liberty_f
 
 # SPARE CELLS
 # Each function the change needs, and the spare cells that give it. Pins
-# named here take the function's inputs in order, the third list's pins go
-# to the group's tie-high net, and pins left out stay on the group's
-# tie-low net.
+# named here take the function's inputs in order (a pair of pins takes one
+# input on both), the third list's pins go to the group's tie-high net, and
+# pins left out stay on the group's tie-low net. The OR takes each input on
+# both pins of its AND pair: with a tie beside a signal on the B pair, the
+# detailed router left an end-of-line violation on M2 between them.
 FORMS = {
     "nor2": [("nor", ["A", "B"], []), ("aoi22", ["A1", "B1"], ["A2", "B2"])],
     "nand2": [("nand", ["A", "B"], []), ("oai22", ["A1", "B1"], [])],
     "ao22": [("ao22", ["A1", "A2", "B1", "B2"], [])],
     "and2": [("ao22", ["A1", "A2"], [])],
-    "or2": [("ao22", ["A1", "B1"], ["A2", "B2"])],
+    "or2": [("ao22", [("A1", "A2"), ("B1", "B2")], [])],
 }
 
 
@@ -270,7 +272,8 @@ def main():
             fail(f"spare_{group}_tiehi does not drive {tie} in the revision")
         nets = [tie if net == "HIGH" else behind_buffer(net) for net in inputs]
         for pin, net in zip(pins, nets):
-            connections.append((cell, pin, net))
+            for each in (pin if isinstance(pin, tuple) else (pin,)):
+                connections.append((cell, each, net))
         for pin in high:
             connections.append((cell, pin, tie))
         connections.append((cell, "Y", output))
