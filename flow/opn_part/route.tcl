@@ -73,7 +73,20 @@ detailed_route -output_drc $reports_dir/5_route_drc.rpt -bottom_routing_layer [l
   -top_routing_layer [lindex [split $signal_layers -] 1] -droute_time_limit $route_time_limit
 
 # ROUTED REPAIR
+# The row's sign-off on the views reads the two link valids closest to its
+# hold floor, so the routed repair gives them extra input hold margin, in
+# ps on top of the SDC's. Added here, it leaves the clock tree as built.
+set routed_hold_extra {
+  slink_in_valid 30
+  nlink_in_valid 20
+}
+set_drive 0 [all_inputs]
+foreach {pattern extra} $routed_hold_extra {
+  set_input_delay {*}$::clk_reference -min -[expr {[dict get $::row_hold_margins $pattern] + $extra}] \
+    [get_ports $pattern]
+}
 tool_routed_repair $platform_dir/rcx_patterns.rules $setup_margin $hold_margin
+read_sdc $::env(SDC_FILE)
 tee -file $reports_dir/5_route_antenna.rpt -append {check_antennas -verbose}
 global_connect
 
