@@ -29,7 +29,7 @@ set clock_max_skew 25                     ;# ps, top registers among themselves
 # the top's clock gates and the root of its register tree: a strong one
 # keeps the gates' clock edge sharp, whose slow edge had stretched their
 # enable setup time to 94 ps.
-set delay_line {BUFx2_ASAP7_75t_R BUFx6f_ASAP7_75t_SL}
+set delay_line {BUFx2_ASAP7_75t_R BUFx6f_ASAP7_75t_L}
 
 # TIMING REPAIR
 set setup_margin 15
