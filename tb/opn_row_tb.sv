@@ -480,11 +480,15 @@ module opn_row_tb;
     end
   endtask
 
+  bit axis_master_apart;  // the AXI4-Stream master is not reset with the mesh and keeps its beat offered
+
   always @(posedge clk) begin
     if (rst_low >= 3)
       check(!s_axis_tready, "s_axis_tready during reset");
     if (!rst_n) begin
-      s_axis_tvalid_d <= 1'b0;
+      check(!(s_axis_tvalid && s_axis_tready), "s_axis beat accepted at a clk edge with the core in reset");
+      if (!axis_master_apart)
+        s_axis_tvalid_d <= 1'b0;
     end else begin
       if (s_axis_tvalid && s_axis_tready) begin
         if (s_axis_tkeep[7:0] == 8'hFF)
@@ -2553,6 +2557,57 @@ module opn_row_tb;
     end
     reg_half_ns = 2.5;
     wait_ready();
+    axis_ready_at_reset();
+  endtask
+
+  // S_AXIS READY AT A CORE RESET
+  // The master here is not on the mesh reset and keeps a one-lane beat offered from the edge before rst_n falls,
+  // at a different point of the clk cycle each time. s_axis_tready must fall with rst_n, before the next edge, as
+  // every inj_ready does, and stay low through the reset. The beat is not taken at any edge of the reset and is
+  // taken once after the release.
+  real axis_reset_phases[8] = '{0.08, 0.19, 0.31, 0.42, 0.53, 0.65, 0.76, 0.88};
+
+  task automatic axis_ready_at_reset();
+    axis_master_apart = 1;
+    foreach (axis_reset_phases[k]) begin
+      flit_t token;
+      beat_t beat;
+      string step;
+      step = $sformatf("core reset %0.2f ns after a clk edge", axis_reset_phases[k]);
+      token = new_token(SRC_AXIS, 0, 8'hA8, 10'(k), 0, 0, ROW - 3'd1, 3'd0, 0);
+      beat.data = {64'd0, token};
+      beat.keep = 16'h00FF;
+      beat.last = 1'b1;
+      @(posedge clk);
+      #0.2;
+      check(s_axis_tready && !s_axis_tvalid && axis_queue.size() == 0, $sformatf("%s: s_axis not idle and ready",
+                                                                                 step));
+      axis_queue.push_back(beat);
+
+      // offered from the next edge, reset within the cycle
+      @(posedge clk);
+      #(axis_reset_phases[k]);
+      check(s_axis_tvalid && s_axis_tready, $sformatf("%s: beat not offered to a ready s_axis", step));
+      rst_n = 0;
+      #0.02;
+      check(!s_axis_tready, $sformatf("%s: s_axis_tready still high after rst_n fell", step));
+      check(inj_ready == '0, $sformatf("%s: inj_ready %08h after rst_n fell", step, inj_ready));
+      flush_core_side();
+      axis_queue.push_back(beat);
+      expect_passing(token);
+      repeat (8) begin
+        @(posedge clk);
+        check(!s_axis_tready, $sformatf("%s: s_axis_tready high at an edge of the reset", step));
+        check(inj_ready == '0, $sformatf("%s: inj_ready %08h at an edge of the reset", step, inj_ready));
+      end
+      check(axis_queue.size() == 1 && s_axis_tvalid, $sformatf("%s: beat no longer offered", step));
+      #0.17;
+      rst_n = 1;
+      drain(300, step);
+    end
+    axis_master_apart = 0;
+    wait_ready();
+    check_credits_home("s_axis beats held through core resets");
   endtask
 
   // FAN-OUT
@@ -2741,6 +2796,143 @@ module opn_row_tb;
     check_credits_home("store clear");
   endtask
 
+  // ABANDONED ACCESSES
+  // The host lowers reg_req after hold edges, before reg_ack, and raises the next access spacing edges later. The
+  // first access still completes in the row and gets no reg_ack, and a dropped ALLOC's answer shows on reg_rdata
+  // until the next access is answered. The next one is captured, executed and answered once, with its own data. A
+  // port that stops answering is reset, so that the run goes on.
+  localparam int ABANDON_WAIT = 100;   // reg_clk edges for the next access, which may wait behind a CLEAR's 51
+  int abandon_holds[4] = '{1, 2, 4, 5};   // 1 drops the access before the front end has issued it to the core
+  int clear_spacings[3] = '{12, 30, 50};
+
+  task automatic abandon_access(logic [9:0] addr, int hold, int spacing, logic [31:0] dropped_rdata, bit next_we,
+                                logic [9:0] next_addr, logic [31:0] next_wdata, logic [31:0] next_rdata,
+                                output bit answered);
+    logic [31:0] data;
+    string step;
+    int rises;
+    int waited;
+    bit shown;
+    bit done;
+    step = $sformatf("%s dropped after %0d edges, ", addr == A_CLEAR ? "CLEAR" : "ALLOC", hold);
+    if (next_we)
+      step = {step, $sformatf("write to %03h raised %0d edges later", next_addr, spacing)};
+    else
+      step = {step, $sformatf("read of %03h raised %0d edges later", next_addr, spacing)};
+    answered = 0;
+    shown = 0;
+    rises = ack_rises;
+    @(posedge reg_clk);
+    #(DRIVE_DELAY);
+    reg_we = addr == A_CLEAR;
+    reg_addr = addr;
+    reg_wdata = '0;
+    reg_req = 1'b1;
+    repeat (hold) @(posedge reg_clk);
+    #(DRIVE_DELAY);
+    check(!reg_ack, $sformatf("%s: reg_ack high before the host dropped the access", step));
+    reg_req = 1'b0;
+    repeat (spacing) begin
+      @(posedge reg_clk);
+      shown |= !reg_ack && reg_rdata == dropped_rdata;
+    end
+    #(DRIVE_DELAY);
+    check(ack_rises == rises, $sformatf("%s: reg_ack rose for the dropped access", step));
+    reg_we = next_we;
+    reg_addr = next_addr;
+    reg_wdata = next_wdata;
+    reg_req = 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (reg_ack || waited == ABANDON_WAIT)
+        break;
+      shown |= reg_rdata == dropped_rdata;
+      waited++;
+    end
+
+    // A hung port is reset with reg_req low, and the model takes LIVE and LIMIT from the row.
+    if (!reg_ack) begin
+      fail($sformatf("%s: no reg_ack within %0d reg_clk edges", step, ABANDON_WAIT));
+      #(DRIVE_DELAY);
+      reg_req = 1'b0;
+      @(posedge reg_clk);
+      #1.3;
+      reg_rst_n = 0;
+      regs.aborted = 0;
+      repeat (3) @(posedge reg_clk);
+      #0.9;
+      reg_rst_n = 1;
+      reg_access(0, A_LIVE, '0, data, done);
+      regs.live = data;
+      reg_access(0, A_LIMIT, '0, data, done);
+      regs.limit = data[5:0];
+      for (int k = 0; k < 32; k++)
+        if (regs.live[k])
+          reg_write(A_FREE, {24'd0, ROW, 5'(k)});
+      return;
+    end
+
+    #(DRIVE_DELAY);
+    if (addr != A_CLEAR)
+      check(shown, $sformatf("%s: reg_rdata never showed the dropped answer %08h", step, dropped_rdata));
+    check(ack_rises == rises + 1, $sformatf("%s: %0d reg_ack rises, expected one", step, ack_rises - rises));
+    check(reg_rdata == next_rdata, $sformatf("%s: answered with %08h, expected %08h", step, reg_rdata, next_rdata));
+    reg_req = 1'b0;
+    repeat (3) @(posedge reg_clk);
+    #(DRIVE_DELAY);
+    check(!reg_ack && ack_rises == rises + 1, $sformatf("%s: reg_ack %0d, %0d rises after the host lowered reg_req",
+                                                       step, reg_ack, ack_rises - rises));
+    answered = 1;
+  endtask
+
+  // The next access is a LIMIT write, or a LIVE read that must show the dropped ALLOC's ID.
+  task automatic abandoned_alloc(int hold, int spacing, bit next_read);
+    logic [31:0] limit;
+    logic [31:0] expected;
+    bit answered;
+    int index;
+    index = regs.alloc_index();
+    check(index >= 0, "no free ID for a dropped ALLOC");
+    limit = 32'(4 + hold + spacing);
+    expected = next_read ? regs.live | (32'h1 << index) : '0;
+    abandon_access(A_ALLOC, hold, spacing, {24'd0, ROW, 5'(index)}, !next_read, next_read ? A_LIVE : A_LIMIT, limit,
+                   expected, answered);
+    if (!answered)
+      return;
+    void'(regs.alloc());
+    if (!next_read) begin
+      regs.write(A_LIMIT, limit, 0);
+      reg_read_check(A_LIMIT, "LIMIT");
+      reg_read_check(A_LIVE, "LIVE");
+    end
+    reg_write(A_FREE, {24'd0, ROW, 5'(index)});
+  endtask
+
+  // A left operand waits in partition 5, so ENTRIES shows that the dropped CLEAR acted. The mesh is idle.
+  task automatic abandoned_clear(int spacing);
+    logic [31:0] limit;
+    bit answered;
+    int src;
+    src = 5 * 4 + 1;
+    send_modelled(src, new_token(src, 0, {ROW, 5'd21}, 10'(spacing), 0, 1, ROW, 3'd5, 2));
+    drain(200, "left operand before a dropped CLEAR");
+    cycles(20);
+    chain_from_models();
+    check(chain_entries > 0, "no operand waits before a dropped CLEAR");
+    reg_read_check(A_ENTRIES, "ENTRIES");
+    limit = 32'(spacing + 7);
+    abandon_access(A_CLEAR, 2, spacing, '0, 1, A_LIMIT, limit, '0, answered);
+    if (!answered)
+      return;
+    for (int p = 0; p < 8; p++)
+      match_model[p].clear_store();
+    regs.write(A_LIMIT, limit, 0);
+    chain_from_models();
+    reg_read_check(A_ENTRIES, "ENTRIES");
+    reg_read_check(A_LIMIT, "LIMIT");
+  endtask
+
   // REGISTER RESET ALONE (R6)
   task automatic run_reg_reset();
     logic [31:0] data;
@@ -2826,6 +3018,20 @@ module opn_row_tb;
     axis_flush_half();
     drain(2000, "traffic across register resets");
     check_credits_home("register resets");
+
+    // ALLOC or CLEAR abandoned before reg_ack, with the next access close behind
+    for (int k = 0; k < 32; k++)
+      if (regs.live[k])
+        reg_write(A_FREE, {24'd0, ROW, 5'(k)});
+    foreach (abandon_holds[h])
+      for (int spacing = 2; spacing <= 6; spacing++)
+        abandoned_alloc(abandon_holds[h], spacing, 0);
+    abandoned_alloc(2, 2, 1);
+    abandoned_alloc(4, 3, 1);
+    foreach (clear_spacings[k])
+      abandoned_clear(clear_spacings[k]);
+    reg_write(A_LIMIT, 32);
+    reg_read_check(A_LIMIT, "LIMIT");
   endtask
 
   // A held request is answered once, with all ones, at the release. It never reaches the core, but the core may
@@ -2956,6 +3162,7 @@ module opn_row_tb;
     ack_rise_cycle = 0;
     ack_rises = 0;
     fanout_on = 0;
+    axis_master_apart = 0;
     for (int i = 0; i < 32; i++) begin
       ej_last_cycle[i] = 0;
       ej_last_latency[i] = 0;

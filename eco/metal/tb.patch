@@ -50,7 +50,7 @@
          A_QUOTA:      quota = data[15:0];
 --- a/tb/opn_row_tb.sv
 +++ b/tb/opn_row_tb.sv
-@@ -2308,6 +2308,8 @@
+@@ -2312,6 +2312,8 @@
  
      address_aliases();
      counter_burst();
@@ -59,7 +59,7 @@
    endtask
  
    // ADDRESSES ABOVE THE MAP
-@@ -2386,6 +2388,150 @@
+@@ -2390,6 +2392,150 @@
      reg_read_check(A_CLASH, "CLASH");
    endtask
  
@@ -210,7 +210,15 @@
    // CORE RESET ALONE (R4, R5, R6)
    // core reset trials: clk cycles from the request to the reset, and reset length (the short ones end
    // before the register front end has seen the reset through its synchronizer)
-@@ -2754,6 +2900,7 @@
+@@ -2794,6 +2940,7 @@
+     reg_write(A_FREE, id);
+     reg_read_check(A_LIVE, "LIVE");
+     check_credits_home("store clear");
++    alloc_failed_sweep();
+   endtask
+ 
+   // ABANDONED ACCESSES
+@@ -2946,6 +3093,7 @@
      generate_on = 1;
      for (int k = 0; k < 3; k++)
        reg_read_check(A_ALLOC, "ALLOC");
@@ -218,7 +226,7 @@
  
      for (int trial = 0; trial < 6; trial++) begin
        logic [31:0] after;
-@@ -2822,6 +2969,7 @@
+@@ -3014,6 +3162,7 @@
      reg_read_check(A_LIVE, "LIVE");
      reg_read_check(A_ALLOC, "ALLOC");
      reg_read_check(A_ID, "ID");
@@ -226,7 +234,7 @@
      generate_on = 0;
      axis_flush_half();
      drain(2000, "traffic across register resets");
-@@ -2897,6 +3045,56 @@
+@@ -3103,6 +3252,171 @@
      end
    endtask
  
@@ -278,6 +286,121 @@
 +    flag_check(1, "second register port reset with no access");
 +    reg_write(A_LIMIT, 32);
 +    id_check(0, "end of the register reset run");
++  endtask
++
++  // ALLOC HELD THROUGH A REGISTER PORT RESET NEAR ITS EXECUTION
++  // The reset falls at one of SWEEP_MOMENTS moments 250 ps apart after reg_req rises, across the core's capture,
++  // execute and allocator edges. With LIMIT 32, LIVE shows at which moments the core executed the ALLOC. With
++  // LIMIT 0 the core refuses it, and STATUS.alloc_failed must be set at exactly those moments, although the host
++  // reads all ones. reg_clk runs at six clk periods meanwhile, so that both trials of a moment meet the same clk
++  // edges.
++  localparam int SWEEP_MOMENTS = 51;
++  localparam real SWEEP_FIRST_NS = 7.0;
++
++  task automatic alloc_reset_trial(real moment, output bit acted);
++    logic [31:0] data;
++    string step;
++    int index;
++    int waited;
++    bit done;
++    step = $sformatf("ALLOC with LIMIT %0d, register port reset %0.2f ns after the request", regs.limit, moment);
++    index = regs.alloc_index();
++    acted = 0;
++    @(posedge reg_clk);
++    #(DRIVE_DELAY);
++    reg_we = 0;
++    reg_addr = A_ALLOC;
++    reg_req = 1;
++    #(moment);
++    check(!reg_ack, $sformatf("%s: acknowledged before the reset", step));
++    reg_rst_n = 0;
++    regs.aborted = 0;
++    repeat (2) @(posedge reg_clk);
++    #0.9;
++    reg_rst_n = 1;
++    waited = 0;
++    while (!reg_ack && waited < 8) begin
++      @(posedge reg_clk);
++      waited++;
++    end
++    check(reg_ack && reg_rdata == 32'hFFFF_FFFF, $sformatf("%s: acknowledge %0d, rdata %08h", step, reg_ack,
++                                                           reg_rdata));
++    #(DRIVE_DELAY);
++    reg_req = 0;
++    waited = 0;
++    while (reg_ack && waited < 4) begin
++      @(posedge reg_clk);
++      waited++;
++    end
++    regs.aborted = 1;
++
++    // LIMIT 32 shows the execution in LIVE, LIMIT 0 in the flag
++    if (index >= 0) begin
++      reg_access(0, A_LIVE, '0, data, done);
++      check(done && (data == regs.live || data == (regs.live | (32'h1 << index))),
++            $sformatf("%s: LIVE %08h, before %08h", step, data, regs.live));
++      acted = data != regs.live;
++      regs.live = data;
++      for (int k = 0; k < 32 && regs.alloc_index() < 0; k++)
++        if (regs.live[k])
++          reg_write(A_FREE, {24'd0, ROW, 5'(k)});
++    end else begin
++      reg_access(0, A_STATUS, '0, data, done);
++      check(done && data[2:0] == regs.status[2:0], $sformatf("%s: STATUS %08h, other flags %0b", step, data,
++                                                             regs.status[2:0]));
++      acted = data[3];
++      if (acted) begin
++        regs.status[3] = 1;
++        reg_write(A_STATUS, 32'h8);
++      end
++    end
++  endtask
++
++  task automatic alloc_failed_sweep();
++    bit executed[SWEEP_MOMENTS];
++    bit flagged;
++    int count;
++    for (int k = 0; k < 32; k++)
++      if (regs.live[k])
++        reg_write(A_FREE, {24'd0, ROW, 5'(k)});
++    reg_write(A_STATUS, 32'h8);
++    reg_write(A_LIMIT, 32);
++    reg_half_ns = 3.0 * period_ns;
++    repeat (2) @(posedge reg_clk);
++    for (int m = 0; m < SWEEP_MOMENTS; m++) begin
++      alloc_reset_trial(SWEEP_FIRST_NS + 0.25 * m, executed[m]);
++      if (m > 0)
++        check(executed[m] || !executed[m - 1],
++              $sformatf("ALLOC at LIMIT 32 executed with the reset %0.2f ns after the request, but not at %0.2f ns",
++                        SWEEP_FIRST_NS + 0.25 * (m - 1), SWEEP_FIRST_NS + 0.25 * m));
++    end
++
++    reg_write(A_LIMIT, 0);
++    count = 0;
++    for (int m = 0; m < SWEEP_MOMENTS; m++) begin
++      real moment;
++      string outcome;
++      moment = SWEEP_FIRST_NS + 0.25 * m;
++      alloc_reset_trial(moment, flagged);
++      if (executed[m])
++        outcome = "STATUS.alloc_failed 0, but the core executed it";
++      else
++        outcome = "STATUS.alloc_failed 1, but the core never executed it";
++      check(flagged == executed[m], $sformatf("ALLOC at LIMIT 0, register port reset %0.2f ns after the request: %s",
++                                              moment, outcome));
++      count += executed[m];
++    end
++    $display("ALLOC held through a register port reset: executed by the core at %0d of %0d moments", count,
++             SWEEP_MOMENTS);
++    // from a clk cycle before the core takes the ALLOC to after its allocator is done, three cycles after execution
++    check(SWEEP_MOMENTS - count >= 4 && 0.25 * count >= 5.0 * period_ns,
++          $sformatf("register port reset sweep from %0.2f ns misses the ALLOC's execution (executed at %0d moments)",
++                    SWEEP_FIRST_NS, count));
++    reg_half_ns = 2.5;
++    reg_write(A_LIMIT, 32);
++    reg_write(A_ID, 32'h10);
++    flag_check(0, "after the register port reset sweep");
++    id_check(0, "after the register port reset sweep");
 +  endtask
 +
    // TOP
