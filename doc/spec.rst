@@ -992,7 +992,7 @@ feeds a tap at the east end of the west region. Node 1's east cell drives
 leaf 2 and a balance cell beside it. Node 5 takes the mirror image, with a
 dummy tap and the same first load in the east region. After the tap a delay
 line stands in for a partition's own tree (a BUFx2 in RVT and a BUFx6f in
-SLVT), set at SS and FF together from flat timing, and its last cell drives
+LVT), set at SS and FF together from flat timing, and its last cell drives
 the top's clock gates and the root of the top's register tree. A partition
 whose own tree changes needs the line set again: the partition's insertion
 moved by 14 to 20 ps at SS between builds with different input margins. The delay
@@ -1233,31 +1233,38 @@ partition's views then read the worst class worse than flat timing, and
 3 ps for the spread of a new layout. The north link flits and the south
 link valids take 8 and 3 ps more after the first build at these margins.
 
-==================  ==========  ======================  ==========  ======================  =====================
-input class         margin 1.2  flat hold, FF, first    margin 1.3  flat hold, FF, 1.3      row sign-off hold, FF
-                                build with centre pins
-==================  ==========  ======================  ==========  ======================  =====================
-nlink_out_credit    45          29.9                    34          14.9                    +6.6
-slink_out_credit    54          30.1                    43          29.2                    +16.5
-nlink_in_flit       42          33.9                    35          23.4                    +15.1
-slink_in_flit       41          35.0                    25          16.0                    +7.6
-nlink_in_valid      39          36.3                    22          14.9                    +6.4
-slink_in_valid      36          38.3                    20          16.4                    +3.9
-inj_data            43          26.1                    36          24.7                    +16.3
-inj_valid           40          37.8                    21          19.3                    +9.2
-ej_ready            37          34.5                    22          18.4                    +10.0
-scan inputs         10          n/a                     10          n/a                     +8.5
-==================  ==========  ======================  ==========  ======================  =====================
+==================  ==========  ======================  ======  =============  =============  =====================
+input class         margin 1.2  flat hold, FF, first    margin  routed repair  flat hold, FF  row sign-off hold, FF
+                                build with centre pins          extra
+==================  ==========  ======================  ======  =============  =============  =====================
+nlink_out_credit    45          29.9                    34      0              14.8           +7.5
+slink_out_credit    54          30.1                    43      0              29.1           +17.5
+nlink_in_flit       42          33.9                    35      0              23.3           +16.0
+slink_in_flit       41          35.0                    25      0              15.9           +8.5
+nlink_in_valid      39          36.3                    22      20             19.5           +9.0
+slink_in_valid      36          38.3                    20      30             28.0           +16.3
+inj_data            43          26.1                    36      0              24.6           +17.2
+inj_valid           40          37.8                    21      0              19.2           +10.2
+ej_ready            37          34.5                    22      0              18.3           +11.0
+scan inputs         10          n/a                     10      0              n/a            +21.0
+==================  ==========  ======================  ======  =============  =============  =====================
 
-All figures are in ps, the worst of the eight partitions. In release 1.3
-the sign-off reads these classes 8 to 13 ps worse than flat timing, against
-17 ps in release 1.2, so the floor is missed by 1.1 ps on the south link
-valids. The view holds, for each input pin, the worst hold constraint of
-every register behind it, characterized from the partition's own ideal
+All figures are in ps, the worst of the eight partitions, from the release
+build (flat timing with the port groups of ``make check-flat``, and the
+row's sign-off run). The sign-off reads these classes 7 to 12 ps worse than
+flat timing, against 17 ps in release 1.2. The view holds, for each input
+pin, the worst hold constraint of every register behind it, characterized from the partition's own ideal
 clock edge and looked up at the transition of the row's leaf, and the
-sign-off's own extraction adds a few picoseconds. Every change of the input
-margins also moved the partition's own tree by 14 to 20 ps, which the top
-registers' delay line then follows (runs/2026-12-21-top-clock-tree.rst).
+sign-off's own extraction adds a few picoseconds. Every change of the SDC's
+input margins also moved the partition's own tree by 14 to 20 ps, which the
+top registers' delay line then follows (runs/2026-12-21-top-clock-tree.rst).
+
+The two link valids therefore take their extra margin at the partition's
+routed repair alone (``routed_hold_extra`` in ``flow/opn_part/route.tcl``),
+after the tree is built and routed: 30 ps more on ``slink_in_valid`` and
+20 ps more on ``nlink_in_valid``. The row's sign-off reads a class less than
+one for one against the partition's own slack, because the next register
+behind the pin takes over as the worst (runs/2026-12-22-release-1.4.rst).
 
 The inputs from a neighbour partition and from the top's west registers (the
 east and west links and the configuration and status chains) take no margin.
@@ -1372,11 +1379,12 @@ applies to a copy. A plan script finds the nets that the change taps in the
 revision's routed netlist by their logic function (the STATUS write and read
 decodes, the core reset, the captured ID access), and picks the nearest free
 spare cells. The new register is the spare flop on ``clk`` nearest the
-STATUS flags, already on the tree and on a chain. The change takes 12 gates
+STATUS flags, already on the tree and on a chain. The change takes 10 gates
 and that flop, and no cell is added, removed, moved or resized, fill
 included. Only the changed nets are routed again, on M2 to M5 with every
 other net's wires held, so V5 and the layers above keep the revision's
-masks.
+masks. The base routes every signal net that lies wholly in the west region
+on M2 to M5, so that any net the plan taps there is already below M6.
 
 Sizes after synthesis
 =====================
