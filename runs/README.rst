@@ -10,7 +10,7 @@ the core, with the utilization that sign-off counts (cells, taps and macros).
 and the pictures ``opn_part.png`` and ``opn_row.png`` by ``make
 opn_part_image opn_row_image`` and ``opn_row_eco_west.png`` (the revision's
 west end with the moved pins) by ``make eco-row-image``, and
-``opn_row_metal_west.png`` (release 1.2's metal revision, which release 1.3 did not build; its west region: cells in
+``opn_row_metal_west.png`` (the metal revision's west region: cells in
 grey, spare groups in blue, the spares that the change uses in orange and
 its wires in red) by ``make metal-row-image``. The files under
 ``excerpts/`` are lines cut from the sign-off command's output.
@@ -458,3 +458,43 @@ its wires in red) by ``make metal-row-image``. The files under
      - 0 (sign-off draws)
      - partition 20,809 placed, 3,572.4 um2, 51.7%
      - README (Targets and results)
+   * - release 1.4: first row of the repaired top (credit inputs at 55%, west-region nets on M2 to M5)
+     - row
+     - routed, the row's sign-off timing group, flat timing
+     - +23.4 (sign-off timing group)
+     - 0
+     - +5.2 (sign-off timing group, FF)
+     - 0
+     - 0 (router)
+     - n/a
+     - 2026-12-22-release-1.4.rst
+   * - release 1.4 trials: extra input hold margin at the partition's routed repair (5 and 3, 20 and 20, 30 and 20 ps)
+     - both
+     - partition route stage, the row's sign-off timing group on one row layout
+     - n/a
+     - n/a
+     - slink_in_valid +5.2 to +16.7, nlink_in_valid +7.7 to +9.4 (sign-off timing group, FF)
+     - 0
+     - n/a
+     - 0 to 4 hold cells added
+     - 2026-12-22-release-1.4.rst
+   * - release 1.4 trials: metal stage with the OR's tie on either B pin, then each input on both pins of an AND pair
+     - row
+     - metal stage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1 end-of-line violation on M2 twice, then 0
+     - n/a
+     - 2026-12-22-release-1.4.rst
+   * - release 1.4: make -k -j 3 signoff, clean checkout of commit 25d7f48
+     - both
+     - every layout and revision to GDS and views, four whole sign-off runs: opn_part PASS, the row's three configurations OPEN on the two 'tool:' items alone; make exit 0 after 4,705 s
+     - +17.8, +18.0, +16.6, +16.6
+     - 0
+     - +8.6, +7.5, +7.9, +7.9
+     - 0
+     - 0 (sign-off draws, 232 of the row's 1,160 windows)
+     - partition 20,813 placed, 3,572.7 um2, 51.7%
+     - README (Targets and results), 2026-12-22-release-1.4.rst
