@@ -498,3 +498,13 @@ its wires in red) by ``make metal-row-image``. The files under
      - 0 (sign-off draws, 232 of the row's 1,160 windows)
      - partition 20,813 placed, 3,572.7 um2, 51.7%
      - README (Targets and results), 2026-12-22-release-1.4.rst
+   * - release 1.4: further DRC draws on the GDS of commit 25d7f48's clean checkout (partition seeds 2 to 33, base row seeds 2, 3, 4 and 6)
+     - both
+     - sign-off DRC only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 in every draw; partition 117 of 130 windows, row 740 of 1,160 (207 of 280 in the west region, channels and east region)
+     - n/a
+     - README (Closed and open)

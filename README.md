@@ -58,7 +58,7 @@ runs/2026-12-21-outline-52.rst and runs/2026-12-21-top-clock-tree.rst.
 | skew across the block | at most 100 ps | in the row's figure | 46.6 ps at SS, 34.8 ps at FF over every register and SRAM clock pin (flat) | 46.1 ps at SS, 34.6 ps at FF (flat) | 46.0 ps at SS, 34.6 ps at FF (flat) |
 | static IR drop | 1% per level | 0.45% (sign-off, estimate: typical-only SRAM model) | 0.79% (sign-off, estimate) | 0.79% | 0.79% |
 | power (sign-off, TT, sustained workload) | none | 23.08 mW: logic 3.06 mW, SRAMs 20.03 mW | 185.75 mW: the top's logic 1.08 mW and eight partitions at 23.08 mW | 185.75 mW | 185.75 mW |
-| DRC, LVS | clean | pass (sign-off draw) | pass (sign-off draw of 232 windows) | pass (232 windows) | pass (232 windows) |
+| DRC, LVS | clean | pass (sign-off draw); 0 violations in 32 further draws, 117 of 130 windows checked (`make drc-draws`' seeds 2 to 33) | pass (sign-off draw of 232 windows); 0 violations in 4 further draws, 740 of 1,160 windows checked, 207 of the 280 in the west region, channels and east region | pass (232 windows) | pass (232 windows) |
 | cells | about 205,000 placed; 24,000 and 12,500 (estimates) | 14,313 synthesized; 20,813 placed (`make check-vt`); cell area 3,572.7 um2 | 3,583 synthesized; 5,556 placed of its own (5,590 in release 1.3), cell area 862.7 um2; the row places 172,060, 84% of the estimate of 205,000 | 38 of 5,556 top cells changed, 0.68% (the revision stage's count) | no cell added, removed, moved or resized |
 | revision's own targets | AXI4-Stream pins on the north edge within 60 um of the west end; at most 3% of cells changed; metal only | n/a | west edge | AXI4-Stream pins on the north edge, east-most edge at 39.624 um (`make check-revision`) | M1 to M5 and V1 to V4 changed, V5 and above as the revision's (`masks.txt`) |
 | equivalence with the RTL | proved | sign-off equiv and rtl pass | sign-off equiv and rtl pass | proved against the RTL (`make equiv-row-eco`) | proved against the patched RTL (`make equiv-row-metal`; the base's netlist fails it, as it must) |
@@ -138,7 +138,14 @@ the row is **not signed off**):
   of its 20,000-cycle limit.
 - DRC is judged on a draw of 10 um windows weighted toward dense wiring:
   232 of the row's 1,160 windows in each row configuration's sign-off run.
-  No further `make drc-draws` draw ran in this release.
+  Further draws of the release checkout's layouts, run as `make
+  drc-draws` runs them (the sign-off command's drc group with `--seed`)
+  and counted by its script, found no violation: the partition's seeds 2
+  to 33 checked 117 of its 130 windows (13 unchecked, about 177 more draws
+  by the script's estimate), and the base row's seeds 2, 3, 4 and 6
+  checked 740 of 1,160 windows, 207 of the 280 in the west region,
+  channels and east region (about 19 more draws). `make drc-draws` itself,
+  which wants every window, was not run to its end.
 
 ## Release 1.4
 
